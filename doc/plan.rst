@@ -1,0 +1,395 @@
+Pongola-CNG specification
+=========================
+
+Pongola-CNG marks congested packets and sends congestion notifications for
+one egress pipe of a 51.2 Tb/s switch. It serves eight 800G ports. Each port
+has its own copy of the hardened partition ``cng_port``, which takes one
+112-bit dequeue descriptor per ``core_clk`` cycle, keeps per-queue byte
+counts, utilization averages and window peaks, computes an 8-bit rate level
+from queue depth, sojourn time and utilization, marks packets against a
+random draw, and sends paced feedback descriptors. The top ``cng_top``
+places the eight partitions with the hub, which holds the reset
+synchronizers, the time-of-day counter, the register ring controller and
+the merge of the eight feedback streams onto one valid/ready output.
+
+Ports, packet formats and registers are given in the Pongola-CNG interface
+manual. This document gives the behaviour behind them and the physical plan.
+Fixed-point and two's-complement formats follow the reference "Numbers and
+Arithmetic" (sections "Unsigned Fixed-Point", "Signed Integers" and
+"Signed Fixed-Point"). Every counter saturates unless it is called wrapping.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Cells (planned)
+     - Macros
+   * - partition
+     - ``cng_port``
+     - 8
+     - 24,000
+     - 3 ``fakeregfile_128x64``
+   * - top
+     - ``cng_top``
+     - 1
+     - 14,000
+     - 8 ``cng_port``
+
+``NUM_PROFILES``, the number of marking profiles held in flops, is the one
+sizing parameter. Partitions are instantiated without parameter overrides.
+
+Clocks, modes and resets
+------------------------
+
+``core_clk`` runs at 1.0625 GHz (941.176 ps, the 53.125 GBd lane rate
+divided by 50) and clocks the partition pipeline, the register blocks, the
+time of day and the merge. ``ring_clk`` runs at 100 MHz, asynchronous to
+``core_clk``, and clocks the ring controller and the ring nodes. In mode
+``func`` both clocks run at these rates with ``scan_en`` at 0. In mode
+``shift`` both run at 10 ns with ``scan_en`` at 1.
+
+Each domain has its own active-low reset at the top. A synchronizer in the
+hub (two flops, asserted asynchronously, released on the clock) drives a
+distribution register in the hub, which drives the partitions' ``core_rst``
+or ``ring_rst`` input, which each partition registers once. The hub's own
+logic takes its reset through two registers as well, so the hub and all
+eight partitions leave reset in the same cycle, cycle 4 in the numbering of
+the interface manual. Every other flop has a synchronous reset, since no
+scan flop of the kit has an asynchronous one.
+
+While its core reset is asserted, a partition clears its three SRAMs. A 7-bit
+row counter, free-running during reset, writes the clear value (all zeros)
+to the same row of all three SRAMs in every cycle, so every row is written
+within 128 cycles from any start state.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The core reset must cover the SRAM clear and must be seen by the ring
+domain, whose nodes answer for a core domain in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Need
+     - Core cycles
+   * - rows to clear
+     - 128
+   * - release through synchronizer and two registers, less the assertion
+       through the same path
+     - 1
+   * - pipeline emptied (12 stages, cleared by reset in one cycle)
+     - 1
+   * - seen by the ring node: three ``ring_clk`` edges (two-flop
+       synchronizer plus one period of phase), 30 ns
+     - 32
+   * - total, rounded up
+     - 160
+
+The core reset is therefore at least 160 ``core_clk`` cycles (151 ns), which
+is also 15 ``ring_clk`` cycles. The ring reset clears the ring controller,
+the partition chain and the ring side of every handshake. It takes two
+``ring_clk`` edges to pass the synchronizer, two registers to reach the
+partitions, and must then be held for four more cycles so that the core side
+of an open handshake sees its request fall (two ``core_clk`` synchronizer
+edges, far less than one ``ring_clk`` cycle). It is at least 8 ``ring_clk``
+cycles (80 ns).
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - core reset, ring running
+     - Descriptors in flight are lost and no ``fwd`` or ``fb`` output is
+       valid until they flow again. SRAMs, profiles, queue map, statistics,
+       credits, hub FIFOs and the time of day return to their reset values.
+       The ring keeps running, and requests to a station in core reset are
+       answered with status 2. A request waiting on the core side when the
+       core reset reaches the node is answered with status 2 at once.
+   * - ring reset, core running
+     - Traffic is not disturbed and every register keeps its value. A request
+       in flight is dropped without a response, and a write in flight may or
+       may not take effect. The core side of an open handshake closes when
+       its request falls and acts only on a request that rises after that.
+   * - both together
+     - As the core reset, and no response leaves for a request in flight.
+
+Partition pipeline
+------------------
+
+There is no backpressure and no stall. A descriptor presented in cycle c is
+held in stage register S\ :sub:`k` in cycle c + 1 + k and leaves from S11 in
+cycle c + 12, so the latency L is 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - input register at the west edge
+   * - S1
+     - decode; sojourn from the time stamp; window number and tag; queue map
+       read; ``qstate`` and ``peak`` read address
+   * - S2
+     - SRAM read data registered; profile selected (``NUM_PROFILES``:1);
+       ``length`` times the breakout port's line time (pre-scaled sample)
+   * - S3
+     - gap N from the row's tag, fold of the row's own count and decay of
+       the N - 1 empty windows for a row from the SRAM; forwarding selects
+       from the queue numbers of the three writes in flight
+   * - S4
+     - queue-state update and write to ``qstate`` and ``peak``
+   * - S5, S6
+     - depth, sojourn and utilization terms, sum, limit to ``max_level``;
+       ``notify`` read address
+   * - S7
+     - draw and mark decision; ``notify`` read data registered
+   * - S8
+     - pacing compare, credit check, notification decision, write to
+       ``notify``
+   * - S9
+     - feedback descriptor and telemetry built
+   * - S10
+     - feedback register at the face edge; descriptor staging
+   * - S11
+     - output registers at the east edge
+
+The profile selected in S2 is carried with the descriptor to the stages that
+use its fields, so each descriptor uses one version of its profile. The
+window exponent W and the time stamp are taken once, in S1, likewise.
+
+SRAM rows
+---------
+
+.. list-table:: ``qstate`` (128 x 64, one row per queue)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 27:0
+     - ``count``
+     - line time used in the open window, unsigned 20.8 ns, saturating
+   * - 47:28
+     - ``tag``
+     - window number of the last write, modulo 2\ :sup:`20`
+   * - 63:48
+     - ``average``
+     - utilization average, unsigned 0.16
+
+.. list-table:: ``peak`` (128 x 64, one row per queue, tag shared with ``qstate``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 15:0
+     - ``open_depth``
+     - peak ``depth`` in the open window
+   * - 31:16
+     - ``open_sojourn``
+     - peak sojourn (16 ns units) in the open window
+   * - 47:32
+     - ``closed_depth``
+     - peak ``depth`` in the last closed window
+   * - 63:48
+     - ``closed_sojourn``
+     - peak sojourn in the last closed window
+
+.. list-table:: ``notify`` (128 x 64, one row per pair of buckets, written under the bit mask)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Content
+   * - 30:0
+     - ``time``
+     - bits 30:0 of the time stamp of the last notification of bucket 2r
+   * - 31
+     - ``armed``
+     - bucket 2r has notified since reset
+   * - 62:32, 63
+     - 
+     - the same for bucket 2r + 1
+
+The clear value of every row is 0.
+
+Queue state
+-----------
+
+Quantities of one descriptor:
+
+* ``stamp``: its time stamp, 32 bits (interface manual, "Time of day").
+* ``window`` = ``stamp`` >> W, and its tag c = ``window`` mod 2\ :sup:`20`.
+  W is the ``WINDOW`` register, 8 to 12, so a window lasts 256 ns to 4.1 us
+  and the tag never loses a bit of ``window``.
+* ``sample`` = (``length`` x ``RECIP[queue[6:4]]``) >> 8, the line time of
+  the frame in unsigned 20.8 ns (22 bits).
+* ``sojourn``: d = (``stamp`` - ``enq_time``) mod 2\ :sup:`32` read as a
+  signed 32-bit number. ``sojourn`` = 0 if d < 0, else min(d >> 4, 0xFFFF).
+* k = ``fold_weight`` + 1 of the queue's profile.
+
+Helper functions, all on unsigned integers unless stated:
+
+* util(n) = min(n >> (W - 8), 0xFFFF): the share of the window that a line
+  time n fills, unsigned 0.16.
+* fold(a, u) = a + ((u - a) >>> k), with u - a a 17-bit two's-complement
+  number and >>> the arithmetic shift (rounding toward minus infinity). The
+  result lies between a and u, so it needs no saturation.
+* F\ :sub:`k`\ (m) = floor(2\ :sup:`16` x (2\ :sup:`k` - 1)\ :sup:`m` /
+  2\ :sup:`km`) for 1 <= m <= 255, and 0 for m >= 256. The table of
+  F\ :sub:`k` for k = 1 to 4 is computed exactly with integers.
+* decay(a, m) = (a x F\ :sub:`k`\ (m)) >> 16: the average after m empty
+  windows. For m = 1 this equals fold(a, 0).
+
+Row read from the SRAM (S3). Let N = (c - ``tag``) mod 2\ :sup:`20`.
+
+* N = 0 or N = 1: the row goes on as read.
+* N >= 2: the last written window is closed and N - 1 empty windows
+  followed. The row goes on as ``count`` = 0, ``tag`` = c, ``average`` =
+  decay(fold(``average``, util(``count``)), min(N - 1, 256)), and the
+  ``peak`` row as all zeros.
+
+Forwarding (S3, S4). The read for a descriptor misses the writes of the
+three descriptors just ahead of it. Among those of them that have the same
+queue, the nearest one's written rows (``qstate`` and ``peak``) replace the
+rows read. A forwarded row is used as written, with no decay.
+
+Update (S4), on the row chosen above, with ``depth`` and ``sojourn`` of the
+descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row ``tag``
+     - ``count``
+     - ``average``
+     - ``peak`` row
+   * - equal to c
+     - min(``count`` + ``sample``, 2\ :sup:`28` - 1)
+     - unchanged
+     - open fields take the maximum with the descriptor's; closed fields
+       unchanged
+   * - any other value
+     - ``sample``
+     - fold(``average``, util(``count``))
+     - closed fields take the open ones; open fields take the descriptor's
+
+The written ``tag`` is c. The descriptor's utilization is the written
+``average``, and its ``peak_depth`` telemetry is the written
+``closed_depth``. The fold order of the second row (close the old window
+with its own count, then decay the empty ones) makes a queue that was busy
+and then idle for many windows read close to 0, and not the weight of its
+last busy window.
+
+A row whose tag lies ahead of c, which happens only after the time of day is
+loaded backwards, gives a large N and decays to 0. A row idle for a
+multiple of 2\ :sup:`20` windows (0.27 s at W = 8) aliases to a small N and
+keeps its old average. Both are accepted.
+
+``MON_QUEUE``: a descriptor whose queue equals ``MON_QUEUE`` writes its
+``peak`` row also to the monitor register, which the ring reads.
+
+Rate level and marking
+----------------------
+
+With the descriptor's profile (fields as in the interface manual), its
+``depth``, ``sojourn`` and utilization u (16 bits):
+
+* depth term = (``depth`` - ``depth_threshold``) >> ``depth_shift`` if
+  ``depth`` > ``depth_threshold``, else 0.
+* sojourn term and utilization term alike, with ``sojourn`` against
+  ``sojourn_threshold`` and u against ``utilization_target``.
+* level = min(depth term + sojourn term + utilization term,
+  ``max_level``).
+
+The draw generator is a 32-bit Galois LFSR. Its next state is
+(s >> 1) XOR (0x80200003 if s[0] = 1, else 0). A core reset sets
+s = 0x1D872B41 XOR (``port_index`` << 29). A write of value v to ``SEED``
+sets s = v XOR (``port_index`` << 29), or 1 where that is 0. Each accepted
+descriptor, in order, draws r = s[7:0] and then advances s once. A seed
+write in the cycle of a draw takes effect after that draw's advance. The
+descriptor is marked when r < level, so level 0 never marks.
+
+Notification
+------------
+
+A marked descriptor is a notification candidate. Its bucket is
+``flow_hash[7:0] XOR flow_hash[15:8]``, and the state of the bucket is
+(``armed``, ``time``) in ``notify`` row bucket >> 1, half bucket[0]. The
+state is forwarded from the two descriptors just ahead in the same way as
+the queue state, by bucket.
+
+* The candidate is due if ``armed`` = 0, or if
+  (``stamp`` - ``time``) mod 2\ :sup:`31` >= ``pace_interval`` x 32.
+* A due candidate is sent if the partition holds a credit. It writes
+  (``armed`` = 1, ``time`` = ``stamp[30:0]``) to its bucket, takes a
+  credit, and sends a feedback descriptor.
+* A due candidate without a credit is held back. The bucket state is not
+  written, so the bucket's next candidate tries again, and ``HELD`` counts
+  it.
+* A candidate that is not due changes nothing.
+
+Each partition starts with 8 credits after the core reset, one for each
+entry of its FIFO in the hub. It takes one per feedback descriptor and gets
+one back per cycle in which ``fb_credit`` is high, which the hub raises for
+each entry that it frees. A partition therefore never has more
+feedback descriptors in the hub than the FIFO holds.
+
+Register access
+---------------
+
+Each partition and the hub have a ring node in the ring domain and a
+register block in the core domain. A node that is addressed holds the
+request, raises ``req`` toward the core domain and keeps the address, write
+flag and data stable. The register block sees ``req`` through a two-flop
+synchronizer, performs the access in one cycle, keeps its read data and
+status stable and raises ``ack``. The node sees ``ack`` through a two-flop
+synchronizer, takes the response, lowers ``req``, and starts no new request
+until it sees ``ack`` low. The block lowers ``ack`` when it sees ``req``
+low. After its own reset the block acts only on a ``req`` that it has
+first seen low.
+
+The node also synchronizes its core domain's reset. While that flag is
+high, requests are answered with status 2. When it rises while ``req`` is
+high, the node lowers ``req`` and answers with status 2 at once.
+
+A register wider than 32 bits is written through a staging register and
+takes all its bits at the write of its last word, so the pipeline never sees
+half a profile and the time of day never half a value.
+
+Hub
+---
+
+Time of day. The counter is unsigned 48.32 ns and adds the 8.32 increment
+in every ``core_clk`` cycle. A load from the ring replaces the counter in
+one cycle, without that cycle's increment. The ns bits 31:0 go to every
+partition through one register in the hub and one at the partition input,
+so all partitions see the same value in the same cycle. The 32-bit fraction
+keeps the error of the reset increment below 0.03 ns per second, so the
+counter need not be trimmed.
+
+Ring controller. It forwards, claims and answers packets as the interface
+manual gives. A claimed request for station 0 goes to the hub's own node,
+and one for station s (1 to 8) enters the partition chain, which runs from
+the hub through partitions 0 to 7 and back, one register per partition. A
+node forwards every packet that is not addressed to it (``station`` =
+``port_index`` + 1), and replaces an addressed request by its response. The
+response reaches the controller, which sends it in the first cycle in which
+no forwarded packet leaves, holding it meanwhile in a one-entry buffer.
+
+Feedback merge. Each partition's feedback enters its own 8-entry FIFO. A
+round-robin arbiter moves one entry per cycle from the FIFOs into a
+2-entry output buffer while that buffer has room. It starts from the
+partition after the one last served. ``fb_ready`` reaches only that output
+buffer. Each entry that leaves a FIFO returns a credit to its partition.
