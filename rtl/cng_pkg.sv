@@ -29,7 +29,7 @@ package cng_pkg;
 
   // feedback descriptor
   typedef struct packed {
-    logic [9:0]  sequence;
+    logic [9:0]  sequence_number;
     logic [31:0] timestamp;
     logic [15:0] depth;
     logic [7:0]  utilization;

@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below comes with
+the case that fails, and the plan was changed as given. A second reading of
+the plan against the requirements gave findings S1 and S2. Bench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Nothing writes the SRAM rows after power-up or scan shift, and a
+       64-cycle reset cannot sweep 128 rows. The first descriptor to a queue
+       reads X, so ``fwd_mark``, ``fwd_telem`` and ``fb_valid`` go unknown.
+     - high
+     - A row counter clears all three SRAMs while the core reset is
+       asserted. The core reset is at least 160 cycles.
+     - bench ``reset_min``; four-state Icarus run after reset
+   * - R2
+     - A queue at line rate (average 0.94), idle for 100 windows, keeps
+       0.94 because a window close folds once. A short tag aliases.
+     - high
+     - 20-bit tag. Rows read from the SRAM with a gap N of 2 or more are
+       decayed by N - 1 empty windows in S3, off the loop, with an exact
+       table.
+     - bench ``idle_decay``
+   * - R3
+     - A core reset after the ring node raised its request leaves the chip
+       ring's only request open for the whole reset.
+     - high
+     - The node drops the request on its synchronized core-reset flag and
+       answers status 2. The core side acts only on a request first seen
+       low after its reset.
+     - bench ``reset_sweep``
+   * - R4
+     - With all partitions notifying, each hub FIFO fills at cycle 9 and
+       drops 7 of 8 feedback descriptors whose buckets were already
+       written. About 216 buckets per partition go silent.
+     - high
+     - Credits from each hub FIFO. A partition notifies only with a credit,
+       and a held-back notification writes nothing and is counted.
+     - bench ``credits``
+   * - R5
+     - A 64-bit ToD written as two words carries into the high word between
+       the writes. A profile written word by word is seen half old.
+     - medium
+     - Staging registers, loaded in one cycle at the last word. A ToD read
+       captures the high words at the low read.
+     - bench ``staging``
+   * - R6
+     - Identical copies with equal seeds draw alike in every cycle, so ports
+       mark in step.
+     - medium
+     - ``port_index`` strap mixed into the seed, and a seed register.
+     - bench ``workload`` (marks per port differ)
+   * - R7
+     - Peak depth and sojourn for two windows fill 64 bits, leaving no room
+       for a tag.
+     - medium
+     - ``peak`` shares the ``qstate`` tag.
+     - specification row tables; bench ``idle_decay`` (peak telemetry at a
+       window close)
+   * - R8
+     - The length times reciprocal product and the map plus profile mux do
+       not fit S1.
+     - medium
+     - Both finish in S2.
+     - placed timing of the partition at SS
+   * - R9
+     - The merge, skid buffer, ToD and ring controller need about 6,800
+       flops, 65 to 81% of a 220 x 23 um band.
+     - medium
+     - A hub of about 220 x 30 um, sized from its flop count.
+     - hub utilization at the first top placement
+   * - R10
+     - The partition's own drop is about 0.2%, while the top at about
+       2 W/mm2 needs about 1.7% even when fed over pad areas, against its
+       share of 1.75%.
+     - medium
+     - 0.5% for the partition and 2.0% for the top, with bumps given as
+       points spread over each pad.
+     - sign-off ``ir`` at both levels
+   * - R11
+     - The kit's model of ``fakeregfile_128x64`` has one address and ORs
+       each write into the row, so 0x00FF written with 0x0F00 reads 0x0FFF.
+     - medium
+     - The project's own 1R1W model with the Liberty's pins and the mask.
+     - sign-off ``macros``; bench ``workload`` (rows rewritten with fewer
+       bits set)
+   * - R12
+     - 48-bit statistics counters that saturate stop after about 74 hours at
+       line rate.
+     - medium
+     - Statistics counters wrap. Arithmetic fields saturate.
+     - formal proof of the counter's wrap and capture
+   * - R13
+     - M5 is vertical in this kit, so the descriptor bus cannot cross the
+       SRAMs on M5.
+     - low
+     - The bus crosses on M6, about 435 tracks over each SRAM.
+     - congestion map at the first placement
+   * - S1
+     - Fold weight 1/2, average 0. A queue at full rate in window 100 is
+       idle until window 110. Decaying the stored average over nine windows
+       and then folding the window-100 count gives 0.5 however long the
+       queue was idle, in place of about 0.001.
+     - high
+     - For N of 2 or more the row's own count is folded first and the
+       result is then decayed by N - 1 windows, in S3.
+     - bench ``idle_decay``
+   * - S2
+     - A 48.16 ToD with increment 0xF0F1 gains 0.95 us per second against
+       true time, and one LSB is 16 ppm, so it cannot be trimmed. A packet
+       that waited 1 us reads about 58 us after a minute against a
+       traffic manager that keeps true time.
+     - medium
+     - The ToD fraction and increment are 32 bits (48.32, error below
+       0.03 ns per second). Enqueue times come from a counter of the same
+       format, increment and time reference.
+     - bench ``staging`` (ToD load and read-back); the increment error is
+       computed in the specification
