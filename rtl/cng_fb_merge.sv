@@ -1,0 +1,159 @@
+module cng_fb_merge
+  import cng_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         scan_en,
+  input  logic      [PARTITIONS-1:0]   port_fb_valid,
+  input  feedback_t [PARTITIONS-1:0]   port_fb_desc,
+  output logic      [PARTITIONS-1:0]   port_fb_credit,
+  output logic                         fb_valid,
+  output feedback_t                    fb_desc,
+  input  logic                         fb_ready,
+  output logic                         fb_transfer
+);
+
+  localparam int WIDTH = $bits(feedback_t);
+
+  logic      [PARTITIONS-1:0] in_valid_q;
+  feedback_t [PARTITIONS-1:0] in_desc_q;
+  feedback_t [PARTITIONS-1:0] head;
+  logic      [PARTITIONS-1:0] filled_next;
+  logic      [PARTITIONS-1:0] pop;
+  logic      [PARTITIONS-1:0] credit_q;
+  logic      [PARTITIONS-1:0] grant_q;
+  logic      [PARTITIONS-1:0] after_last_q;
+  logic      [PARTITIONS-1:0] after_last;
+  logic      [PARTITIONS-1:0] after_grant;
+  logic      [PARTITIONS-1:0] ahead;
+  logic      [PARTITIONS-1:0] grant_next;
+  logic                       move;
+  logic      [WIDTH-1:0]      moved;
+  logic      [1:0][WIDTH-1:0] out_entry;
+  logic                       out_write_slot_q;
+  logic                       out_read_slot_q;
+  logic                       out_valid_q;
+  logic                       out_full_q;
+  logic                       out_give;
+  logic                       transfer_q;
+
+  function automatic logic [PARTITIONS-1:0] first_set(input logic [PARTITIONS-1:0] request);
+    logic [PARTITIONS-1:0] taken;
+    logic                  below;
+    taken = '0;
+    below = 1'b0;
+    for (int index = 0; index < PARTITIONS; index++) begin
+      taken[index] = request[index] & ~below;
+      below = below | request[index];
+    end
+    return taken;
+  endfunction
+
+  // partition inputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= '0;
+    end else begin
+      in_valid_q <= port_fb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_desc_q <= port_fb_desc;
+  end
+
+  // FIFOs
+  for (genvar port = 0; port < PARTITIONS; port++) begin : gen_port
+    cng_fb_fifo u_fifo (
+      .clk         (clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .push        (in_valid_q[port]),
+      .push_data   (in_desc_q[port]),
+      .pop         (pop[port]),
+      .head        (head[port]),
+      .filled_next (filled_next[port])
+    );
+  end
+
+  // The grant for the next cycle is registered, from the fill levels and
+  // the last served partition as they stand after this cycle. An entry then
+  // moves in every cycle in which the output buffer has room.
+  assign move = (grant_q != '0) & ~out_full_q;
+  assign pop = grant_q & {PARTITIONS{~out_full_q}};
+
+  always_comb begin
+    after_grant = '0;
+    for (int index = 1; index < PARTITIONS; index++) begin
+      after_grant[index] = after_grant[index-1] | grant_q[index-1];
+    end
+  end
+
+  assign after_last = move ? after_grant : after_last_q;
+  assign ahead = filled_next & after_last;
+  assign grant_next = (ahead != '0) ? first_set(ahead) : first_set(filled_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_q <= '0;
+      after_last_q <= '0;
+      credit_q <= '0;
+    end else begin
+      grant_q <= grant_next;
+      after_last_q <= after_last;
+      credit_q <= pop;
+    end
+  end
+
+  always_comb begin
+    moved = '0;
+    for (int port = 0; port < PARTITIONS; port++) begin
+      moved = moved | (head[port] & {WIDTH{grant_q[port]}});
+    end
+  end
+
+  // output buffer
+  // Only the read slot and the fill flags see fb_ready, because its input
+  // budget leaves too little time for more.
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_out
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
+
+    cng_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (move & (out_write_slot_q == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= moved;
+    end
+
+    assign out_entry[slot] = entry_q;
+  end
+
+  assign out_give = out_valid_q & fb_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_write_slot_q <= 1'b0;
+      out_read_slot_q <= 1'b0;
+      out_valid_q <= 1'b0;
+      out_full_q <= 1'b0;
+      transfer_q <= 1'b0;
+    end else begin
+      out_write_slot_q <= out_write_slot_q ^ move;
+      out_read_slot_q <= out_read_slot_q ^ out_give;
+      out_valid_q <= move | out_full_q | (out_valid_q & ~out_give);
+      out_full_q <= (out_full_q | (out_valid_q & move)) & ~out_give;
+      transfer_q <= out_give;
+    end
+  end
+
+  assign port_fb_credit = credit_q;
+  assign fb_valid = out_valid_q;
+  assign fb_desc = out_entry[out_read_slot_q];
+  assign fb_transfer = transfer_q;
+
+endmodule
