@@ -34,7 +34,7 @@ module cng_fb_merge
   logic                       out_read_slot_q;
   logic                       out_valid_q;
   logic                       out_full_q;
-  logic                       out_give;
+  logic                       out_taken;
   logic                       transfer_q;
 
   function automatic logic [PARTITIONS-1:0] first_set(input logic [PARTITIONS-1:0] request);
@@ -133,7 +133,7 @@ module cng_fb_merge
     assign out_entry[slot] = entry_q;
   end
 
-  assign out_give = out_valid_q & fb_ready;
+  assign out_taken = out_valid_q & fb_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -144,10 +144,10 @@ module cng_fb_merge
       transfer_q <= 1'b0;
     end else begin
       out_write_slot_q <= out_write_slot_q ^ move;
-      out_read_slot_q <= out_read_slot_q ^ out_give;
-      out_valid_q <= move | out_full_q | (out_valid_q & ~out_give);
-      out_full_q <= (out_full_q | (out_valid_q & move)) & ~out_give;
-      transfer_q <= out_give;
+      out_read_slot_q <= out_read_slot_q ^ out_taken;
+      out_valid_q <= move | out_full_q | (out_valid_q & ~out_taken);
+      out_full_q <= (out_full_q | (out_valid_q & move)) & ~out_taken;
+      transfer_q <= out_taken;
     end
   end
 
