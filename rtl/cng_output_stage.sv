@@ -106,18 +106,15 @@ module cng_output_stage
     end
   end
 
-  // fields from sequence down to kind
-  assign feedback = feedback_t'({
-    sequence_number,
-    s9_stamp,
-    s9_depth,
-    s9_utilization,
-    s9_level,
-    s9_bucket,
-    s9_queue,
-    port_index,
-    FEEDBACK_NOTIFY
-  });
+  assign feedback.sequence_number = sequence_number;
+  assign feedback.timestamp = s9_stamp;
+  assign feedback.depth = s9_depth;
+  assign feedback.utilization = s9_utilization;
+  assign feedback.level = s9_level;
+  assign feedback.bucket = s9_bucket;
+  assign feedback.queue = s9_queue;
+  assign feedback.port = port_index;
+  assign feedback.kind = FEEDBACK_NOTIFY;
 
   cng_clock_gate u_feedback_gate (
     .clk         (clk),

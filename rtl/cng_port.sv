@@ -24,9 +24,9 @@ module cng_port
   output logic [55:0]  ring_out_data,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]   scan_in,
+  input  logic [CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]   scan_out
+  output logic [CHAINS-1:0] scan_out
 );
 
   function automatic logic [7:0] bucket(input logic [15:0] flow_hash);
@@ -34,7 +34,7 @@ module cng_port
   endfunction
 
   // chains are stitched into the netlist
-  assign scan_out = 4'd0;
+  assign scan_out = '0;
 
   // input registers
   logic        core_reset;
@@ -71,8 +71,8 @@ module cng_port
   logic [1:0]                  access_status;
   logic [31:0]                 access_data;
   profile_t [NUM_PROFILES-1:0] profiles;
-  logic [127:0][4:0]           queue_map;
-  logic [7:0][15:0]            recip;
+  logic [QUEUES-1:0][PROFILE_INDEX_BITS-1:0] queue_map;
+  logic [BREAKOUT_PORTS-1:0][15:0] recip;
   logic [3:0]                  window_exp;
   logic                        seed_load;
   logic [31:0]                 seed_value;

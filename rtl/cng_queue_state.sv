@@ -19,8 +19,8 @@ module cng_queue_state
   input  logic [6:0]                  s5_queue,
   input  logic [31:0]                 tod,
   input  logic [3:0]                  window_exp,
-  input  logic [127:0][4:0]           queue_map,
-  input  logic [7:0][15:0]            recip,
+  input  logic [QUEUES-1:0][PROFILE_INDEX_BITS-1:0] queue_map,
+  input  logic [BREAKOUT_PORTS-1:0][15:0] recip,
   input  profile_t [NUM_PROFILES-1:0] profiles,
   input  logic [6:0]                  clear_row,
   output logic [31:0]                 s4_stamp,
@@ -81,7 +81,7 @@ module cng_queue_state
   logic [2:0]  s1_shift;
   logic [19:0] s1_tag;
   logic [19:0] s1_tag_before;
-  logic [4:0]  s1_profile_index;
+  logic [PROFILE_INDEX_BITS-1:0] s1_profile_index;
   logic [15:0] s1_recip;
   logic        s1_hit_written;
   logic        s1_hit_previous;
@@ -126,7 +126,7 @@ module cng_queue_state
   always_comb begin
     s1_profile = '0;
     for (int p = 0; p < NUM_PROFILES; p++) begin
-      s1_profile = s1_profile | (profiles[p] & {$bits(profile_t){s1_profile_index == 5'(p)}});
+      s1_profile = s1_profile | (profiles[p] & {$bits(profile_t){s1_profile_index == PROFILE_INDEX_BITS'(p)}});
     end
   end
 
