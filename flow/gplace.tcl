@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] lib.tcl]
+source $flow_dir/$block_name/setup.tcl
+source $flow_dir/scan.tcl
+
+load_libraries
+read_db $build/floorplan.odb
+read_constraints func
+restrict_cells
+set_wire_parasitics
+
+# A first placement without pins lets the io placer put each face-edge pin
+# next to its logic.
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
+global_placement -timing_driven -routability_driven -density $place_density
+
+source $flow_dir/$block_name/scan.tcl
+global_connect
+
+estimate_parasitics -placement
+report_stage gplace
+save_stage gplace

@@ -1,0 +1,120 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set block_name $::env(BLOCK)
+set build $::env(BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+
+proc kit_libraries {corner} {
+  set dir $::platform/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files \
+      $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Both corners are loaded in every session. The SRAM has a typical view only,
+# so that view stands in at both corners and carries the SDC's derate.
+proc load_libraries {{views {}}} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach name $::macro_masters {
+    read_lef $::platform/lef/$name.lef
+  }
+  foreach {name lef} $views {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach {corner kit} {slow SS fast FF} {
+    foreach lib [kit_libraries $kit] {
+      read_liberty -corner $corner $lib
+    }
+    foreach name $::macro_masters {
+      read_liberty -corner $corner $::platform/lib/NLDM/$name.lib
+    }
+    foreach {name lef} $views {
+      read_liberty -corner $corner $::build/../$name/views/$name.$corner.lib
+    }
+  }
+}
+
+proc set_wire_parasitics {} {
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
+}
+
+# cells that never serve as logic
+proc restrict_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
+  if {!$::allow_slvt} {
+    set_dont_use {*_ASAP7_75t_SL}
+  }
+}
+
+proc read_constraints {mode} {
+  read_sdc $::env(PROJECT)/constraints/${::block_name}_$mode.sdc
+}
+
+proc cell_area {{pattern *}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match $pattern [$master getName]]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc macro_insts {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Setup is judged at the slow corner, the worst of the two loaded.
+proc report_stage {stage} {
+  set wns [sta::format_time [sta::worst_slack_cmd max] 1]
+  set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+  set file [open $::build/$stage.timing.rpt w]
+  puts $file "$stage wns $wns ps tns $tns ps"
+  close $file
+  puts "$stage: wns $wns ps, tns $tns ps"
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $::build/$stage.paths.rpt
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+}
+
+# SLVT share of the logic cells, taps and fill left out
+proc report_vt_mix {file} {
+  set counts {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set out [open $file w]
+  dict for {vt count} $counts {
+    puts $out [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / max(1, $total)}]]
+  }
+  puts $out [format "all %7d" $total]
+  close $out
+}

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] lib.tcl]
+source $flow_dir/$block_name/setup.tcl
+
+load_libraries
+read_db $build/gplace.odb
+read_constraints func
+restrict_cells
+set_wire_parasitics
+
+estimate_parasitics -placement
+report_stage gplace_reread
+
+# electrical repair, then timing at the slow corner with both corners loaded
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage placed
+report_vt_mix $build/placed.cells.rpt
+save_stage placed
