@@ -79,9 +79,13 @@ module cng_pacing
   end
 
   // S7: elapsed time against the older state and against the descriptor ahead
-  bucket_state_t s7_other;
+  logic        s7_second_hit;
+  logic [30:0] s7_state_elapsed;
+  logic [30:0] s7_second_elapsed;
 
-  assign s7_other = (s7_match_second && s9_sent) ? {1'b1, s9_stamp[30:0]} : s7_state;
+  assign s7_second_hit = s7_match_second && s9_sent;
+  assign s7_state_elapsed = s7_stamp[30:0] - s7_state.time_ns;
+  assign s7_second_elapsed = s7_stamp[30:0] - s9_stamp[30:0];
 
   logic [31:0] s8_stamp;
   logic [20:0] s8_interval;
@@ -93,8 +97,8 @@ module cng_pacing
   always_ff @(posedge stage_clk_s8) begin
     s8_stamp <= s7_stamp;
     s8_interval <= {s7_pace_interval, 5'd0};
-    s8_other_armed <= s7_other.armed;
-    s8_other_elapsed <= s7_stamp[30:0] - s7_other.time_ns;
+    s8_other_armed <= s7_second_hit || s7_state.armed;
+    s8_other_elapsed <= s7_second_hit ? s7_second_elapsed : s7_state_elapsed;
     s8_match_first <= s7_bucket == s8_bucket;
     s8_first_elapsed <= s7_stamp[30:0] - s8_stamp[30:0];
   end

@@ -10,8 +10,8 @@ module cng_queue_state
   input  logic                        s4_valid,
   input  logic                        s5_valid,
   input  logic [6:0]                  s0_queue,
+  input  logic [31:0]                 s0_enq_time,
   input  logic [13:0]                 s1_length,
-  input  logic [31:0]                 s1_enq_time,
   input  logic [6:0]                  s2_queue,
   input  logic [6:0]                  s3_queue,
   input  logic [6:0]                  s4_queue,
@@ -74,8 +74,11 @@ module cng_queue_state
   logic [19:0] s0_tag;
   logic [19:0] s0_tag_before;
 
+  logic [31:0] s0_age;
+
   assign s0_tag = 20'(tod >> window_exp);
   assign s0_tag_before = s0_tag - 20'd1;
+  assign s0_age = tod - s0_enq_time;
 
   logic [31:0] s1_stamp;
   logic [2:0]  s1_shift;
@@ -83,6 +86,7 @@ module cng_queue_state
   logic [19:0] s1_tag_before;
   logic [PROFILE_INDEX_BITS-1:0] s1_profile_index;
   logic [15:0] s1_recip;
+  logic [15:0] s1_sojourn;
   logic        s1_hit_written;
   logic        s1_hit_previous;
 
@@ -93,6 +97,13 @@ module cng_queue_state
     s1_tag_before <= s0_tag_before;
     s1_profile_index <= queue_map[s0_queue];
     s1_recip <= recip[s0_queue[6:4]];
+    if (s0_age[31]) begin
+      s1_sojourn <= 16'h0000;
+    end else if (|s0_age[30:20]) begin
+      s1_sojourn <= 16'hFFFF;
+    end else begin
+      s1_sojourn <= 16'(s0_age >> 4);
+    end
     s1_hit_written <= s4_valid && s0_queue == s4_queue;
     s1_hit_previous <= s5_valid && s0_queue == s5_queue;
   end
@@ -101,9 +112,7 @@ module cng_queue_state
   qstate_row_t s1_qstate;
   peak_row_t   s1_peak;
   logic [19:0] s1_gap;
-  logic [31:0] s1_age;
-  logic [21:0] s1_product_low;
-  logic [21:0] s1_product_high;
+  logic [3:0][17:0] s1_product;
   profile_t    s1_profile;
 
   always_comb begin
@@ -119,9 +128,10 @@ module cng_queue_state
   end
 
   assign s1_gap = s1_tag_before - s1_qstate.tag;
-  assign s1_age = s1_stamp - s1_enq_time;
-  assign s1_product_low = 22'(s1_length) * 22'(s1_recip[7:0]);
-  assign s1_product_high = 22'(s1_length) * 22'(s1_recip[15:8]);
+  // length times each 4-bit slice of the line time, summed in S2
+  for (genvar slice = 0; slice < 4; slice++) begin : g_line_time
+    assign s1_product[slice] = 18'(s1_length) * 18'(s1_recip[4 * slice +: 4]);
+  end
 
   always_comb begin
     s1_profile = '0;
@@ -142,21 +152,14 @@ module cng_queue_state
   logic        s2_next;
   logic [19:0] s2_gap;
   peak_row_t   s2_peak;
-  logic [13:0] s2_product_low;
-  logic [21:0] s2_product_high;
+  logic [3:0][17:0] s2_product;
 
   always_ff @(posedge stage_clk[2]) begin
     s2_stamp <= s1_stamp;
     s2_shift <= s1_shift;
     s2_tag <= s1_tag;
     s2_profile <= s1_profile;
-    if (s1_age[31]) begin
-      s2_sojourn <= 16'h0000;
-    end else if (|s1_age[30:20]) begin
-      s2_sojourn <= 16'hFFFF;
-    end else begin
-      s2_sojourn <= 16'(s1_age >> 4);
-    end
+    s2_sojourn <= s1_sojourn;
     s2_count <= s1_qstate.count;
     s2_average <= s1_qstate.average;
     s2_used <= utilization(s1_qstate.count, s1_shift);
@@ -164,8 +167,7 @@ module cng_queue_state
     s2_next <= s1_qstate.tag == s1_tag_before;
     s2_gap <= s1_gap;
     s2_peak <= s1_peak;
-    s2_product_low <= 14'(s1_product_low >> 8);
-    s2_product_high <= s1_product_high;
+    s2_product <= s1_product;
   end
 
   // S2: close the row's own window, decay factor, line time
@@ -203,7 +205,7 @@ module cng_queue_state
     s3_tag <= s2_tag;
     s3_profile <= s2_profile;
     s3_sojourn <= s2_sojourn;
-    s3_sample <= s2_product_high + 22'(s2_product_low);
+    s3_sample <= 22'((30'(s2_product[0]) + (30'(s2_product[1]) << 4) + (30'(s2_product[2]) << 8) + (30'(s2_product[3]) << 12)) >> 8);
     s3_count <= s2_count;
     s3_average <= s2_average;
     s3_used <= s2_used;
@@ -218,11 +220,12 @@ module cng_queue_state
   end
 
   // S3: decay product, choice among the older writes in flight
-  logic [23:0] s3_decay_low;
-  logic [23:0] s3_decay_high;
+  logic [3:0][19:0] s3_decay_product;
 
-  assign s3_decay_low = 24'(s3_folded) * 24'(s3_factor[7:0]);
-  assign s3_decay_high = 24'(s3_folded) * 24'(s3_factor[15:8]);
+  // folded average times each 4-bit slice of the factor, summed in S4
+  for (genvar slice = 0; slice < 4; slice++) begin : g_decay
+    assign s3_decay_product[slice] = 20'(s3_folded) * 20'(s3_factor[4 * slice +: 4]);
+  end
 
   logic        s3_forward;
   qstate_row_t s3_forward_qstate;
@@ -244,8 +247,7 @@ module cng_queue_state
   logic        s4_same;
   logic        s4_stale;
   peak_row_t   s4_peak;
-  logic [15:0] s4_decay_low;
-  logic [23:0] s4_decay_high;
+  logic [3:0][19:0] s4_decay_product;
   logic        s4_young;
   logic        s4_young_same;
 
@@ -271,8 +273,7 @@ module cng_queue_state
       s4_stale <= s3_stale;
       s4_peak <= s3_stale ? '0 : s3_peak;
     end
-    s4_decay_low <= 16'(s3_decay_low >> 8);
-    s4_decay_high <= s3_decay_high;
+    s4_decay_product <= s3_decay_product;
     s4_young <= s4_valid && s3_queue == s4_queue;
     s4_young_same <= s3_tag == s4_tag;
   end
@@ -300,7 +301,7 @@ module cng_queue_state
 
   assign count_sum = 29'(in_count) + 29'(s4_sample);
   assign kept_count = count_sum[28] ? 28'hFFFFFFF : count_sum[27:0];
-  assign decayed = 16'((s4_decay_high + 24'(s4_decay_low)) >> 8);
+  assign decayed = 16'((32'(s4_decay_product[0]) + (32'(s4_decay_product[1]) << 4) + (32'(s4_decay_product[2]) << 8) + (32'(s4_decay_product[3]) << 12)) >> 16);
 
   always_comb begin
     s4_qstate.tag = s4_tag;
