@@ -59,6 +59,13 @@ module cng_queue_state
     endcase
   endfunction
 
+  // count + sample, saturating
+  function automatic logic [27:0] accumulate(input logic [27:0] count, input logic [21:0] sample);
+    logic [28:0] sum;
+    sum = 29'(count) + 29'(sample);
+    return sum[28] ? 28'hFFFFFFF : sum[27:0];
+  endfunction
+
   // written rows: r_* holds the row written by the descriptor now in S5,
   // previous_* the one before it
   qstate_row_t r_qstate;
@@ -278,44 +285,65 @@ module cng_queue_state
     s4_young_same <= s3_tag == s4_tag;
   end
 
-  // S4: the update loop; the row written last cycle comes straight back
-  logic [27:0] in_count;
-  logic [15:0] in_average;
-  logic [15:0] in_used;
+  // S4: the update loop. The row written last cycle and the row chosen in
+  // S3 each get their own adder, fold and share, so that the loop runs from
+  // the written-row register straight into arithmetic and the select follows.
+  logic [27:0] young_kept;
+  logic [15:0] young_folded;
+  logic [15:0] young_used;
+  logic [27:0] older_kept;
+  logic [15:0] older_folded;
+  logic [15:0] older_used;
+  logic [15:0] decayed;
   logic        in_same;
   peak_row_t   in_peak;
-  logic        in_stale;
-  logic [28:0] count_sum;
   logic [27:0] kept_count;
-  logic [15:0] decayed;
+  logic [15:0] kept_average;
+  logic [15:0] new_average;
+  logic [15:0] kept_used;
   qstate_row_t s4_qstate;
   peak_row_t   s4_peak_written;
   logic [15:0] s4_used_next;
 
-  assign in_count = s4_young ? r_qstate.count : s4_count;
-  assign in_average = s4_young ? r_qstate.average : s4_average;
-  assign in_used = s4_young ? r_used_next : s4_used;
-  assign in_same = s4_young ? s4_young_same : s4_same;
-  assign in_peak = s4_young ? r_peak : s4_peak;
-  assign in_stale = !s4_young && s4_stale;
-
-  assign count_sum = 29'(in_count) + 29'(s4_sample);
-  assign kept_count = count_sum[28] ? 28'hFFFFFFF : count_sum[27:0];
+  assign young_kept = accumulate(r_qstate.count, s4_sample);
+  assign young_folded = fold(r_qstate.average, r_used_next, s4_profile.fold_weight);
+  assign young_used = utilization(young_kept, s3_shift);
+  assign older_kept = accumulate(s4_count, s4_sample);
+  assign older_folded = fold(s4_average, s4_used, s4_profile.fold_weight);
+  assign older_used = utilization(older_kept, s3_shift);
   assign decayed = 16'((32'(s4_decay_product[0]) + (32'(s4_decay_product[1]) << 4) + (32'(s4_decay_product[2]) << 8) + (32'(s4_decay_product[3]) << 12)) >> 16);
+
+  always_comb begin
+    if (s4_young) begin
+      in_same = s4_young_same;
+      in_peak = r_peak;
+      kept_count = young_kept;
+      kept_average = r_qstate.average;
+      new_average = young_folded;
+      kept_used = young_used;
+    end else begin
+      in_same = s4_same;
+      in_peak = s4_peak;
+      kept_count = older_kept;
+      kept_average = s4_average;
+      new_average = s4_stale ? decayed : older_folded;
+      kept_used = older_used;
+    end
+  end
 
   always_comb begin
     s4_qstate.tag = s4_tag;
     if (in_same) begin
       s4_qstate.count = kept_count;
-      s4_qstate.average = in_average;
+      s4_qstate.average = kept_average;
       s4_peak_written.closed_sojourn = in_peak.closed_sojourn;
       s4_peak_written.closed_depth = in_peak.closed_depth;
       s4_peak_written.open_sojourn = (s4_sojourn_q > in_peak.open_sojourn) ? s4_sojourn_q : in_peak.open_sojourn;
       s4_peak_written.open_depth = (s4_depth > in_peak.open_depth) ? s4_depth : in_peak.open_depth;
-      s4_used_next = utilization(kept_count, s3_shift);
+      s4_used_next = kept_used;
     end else begin
       s4_qstate.count = 28'(s4_sample);
-      s4_qstate.average = in_stale ? decayed : fold(in_average, in_used, s4_profile.fold_weight);
+      s4_qstate.average = new_average;
       s4_peak_written.closed_sojourn = in_peak.open_sojourn;
       s4_peak_written.closed_depth = in_peak.open_depth;
       s4_peak_written.open_sojourn = s4_sojourn_q;
