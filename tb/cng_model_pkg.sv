@@ -398,47 +398,56 @@ package cng_model_pkg;
 
     // registers
 
+    // registers whose change a descriptor in flight would see
     function bit traffic_register(logic [11:0] address);
-      return address == 12'h001 || address == 12'h002 || (address >= 12'h010 && address <= 12'h017)
-          || (address >= 12'h100 && address <= 12'h17F) || (address >= 12'h200 && address < 12'h200 + 4 * NUM_PROFILES);
+      return (address >= 12'h001 && address <= 12'h003) || (address >= 12'h010 && address <= 12'h017)
+          || (address >= 12'h100 && address <= 12'h17F)
+          || (address >= 12'h200 && address < 12'h200 + 4 * NUM_PROFILES && address[1:0] == 2'd2);
     endfunction
 
-    function logic [1:0] write(logic [11:0] address, logic [31:0] data);
+    // commit 0 gives the status alone
+    function logic [1:0] write(logic [11:0] address, logic [31:0] data, bit commit = 1'b1);
       int p;
-      int word;
       if (address == 12'h001) begin
         if (data[3:0] < 4'd8 || data[3:0] > 4'd12)
           return STATUS_REFUSED;
-        window_exp = data[3:0];
+        if (commit)
+          window_exp = data[3:0];
         return STATUS_DONE;
       end
       if (address == 12'h002) begin
-        seed = data;
-        lfsr = data ^ (32'(port_index) << 29);
-        if (lfsr == 32'h0)
-          lfsr = 32'h1;
+        if (commit) begin
+          seed = data;
+          lfsr = data ^ (32'(port_index) << 29);
+          if (lfsr == 32'h0)
+            lfsr = 32'h1;
+        end
         return STATUS_DONE;
       end
       if (address == 12'h003) begin
-        mon_queue = data[6:0];
+        if (commit)
+          mon_queue = data[6:0];
         return STATUS_DONE;
       end
       if (address >= 12'h010 && address <= 12'h017) begin
-        recip[address[2:0]] = data[15:0];
+        if (commit)
+          recip[address[2:0]] = data[15:0];
         return STATUS_DONE;
       end
       if (address >= 12'h100 && address <= 12'h17F) begin
         if (data[4:0] >= NUM_PROFILES)
           return STATUS_REFUSED;
-        qmap[address[6:0]] = data[4:0];
+        if (commit)
+          qmap[address[6:0]] = data[4:0];
         return STATUS_DONE;
       end
       if (address >= 12'h200 && address < 12'h200 + 4 * NUM_PROFILES && address[1:0] != 2'd3) begin
         p = int'(address - 12'h200) / 4;
-        word = int'(address[1:0]);
-        if (word == 0)
+        if (!commit)
+          return STATUS_DONE;
+        if (address[1:0] == 2'd0)
           staging[31:0] = data;
-        else if (word == 1)
+        else if (address[1:0] == 2'd1)
           staging[63:32] = data;
         else begin
           previous[p] = profile[p];
@@ -540,7 +549,11 @@ package cng_model_pkg;
       return previous_cycle[63:32];
     endfunction
 
-    function logic [1:0] write(logic [11:0] address, logic [31:0] data);
+    function logic [1:0] write(logic [11:0] address, logic [31:0] data, bit commit = 1'b1);
+      if (address < 12'h001 || address > 12'h005)
+        return STATUS_REFUSED;
+      if (!commit)
+        return STATUS_DONE;
       case (address)
         12'h001: tod_frac_staging = data;
         12'h002: tod_low_staging = data;
@@ -549,12 +562,11 @@ package cng_model_pkg;
           tod_load_value = {data[15:0], tod_low_staging, tod_frac_staging};
         end
         12'h004: inc_staging = data;
-        12'h005: begin
+        default: begin
           inc_loaded = 1'b1;
           inc_frac = inc_staging;
           inc_ns = data[7:0];
         end
-        default: return STATUS_REFUSED;
       endcase
       return STATUS_DONE;
     endfunction
