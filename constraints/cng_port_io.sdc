@@ -64,6 +64,9 @@ set crossing_bound [expr {min($core_period, $ring_period)}]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # ring to core, bounded as above
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# port_index is a strap tied at the top and never toggles, so its paths into
+# the ring domain get a whole ring period in place of the crossing bound
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports {port_index[*]}] -to [get_clocks ring_clk]
 # no hold relation between asynchronous clocks, the synchronizers resolve it
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # no hold relation between asynchronous clocks, the synchronizers resolve it

@@ -3,10 +3,15 @@ import re
 import sys
 
 counts = {}
+listing = False
 for line in open(sys.argv[1]):
-    match = re.match(r"\s+(\d+)\s+[\d.E+]+\s+(\w+)$", line)
-    if match and match.group(2) != "cells":
-        counts[match.group(2)] = counts.get(match.group(2), 0) + int(match.group(1))
+    match = re.match(r"\s+(\d+)\s+([\d.E+]+|-)\s+(\w+)$", line)
+    if match and match.group(3) == "cells":
+        listing = True
+    elif match and listing:
+        counts[match.group(3)] = counts.get(match.group(3), 0) + int(match.group(1))
+    elif listing:
+        listing = False
 if not counts:
     sys.exit(f"no cells found in {sys.argv[1]}")
 

@@ -11,17 +11,31 @@ if {$damage ne ""} {
   source $damage
 }
 
-# constraints, read between markers so the log shows what they warn about
-foreach mode {func shift} {
-  set sdc [expr {[info exists sdc_override] ? $sdc_override : "$::env(PROJECT)/constraints/${block_name}_$mode.sdc"}]
-  puts "constraints begin: $sdc"
-  read_sdc $sdc
-  puts "constraints end"
-
-  if {[check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock -loops]} {
-    lappend failures "$mode: check_setup reports unconstrained or unclocked logic"
+# constraints, with every warning they raise
+set mode $::env(MODE)
+set sdc [expr {[info exists sdc_override] ? $sdc_override : "$::env(PROJECT)/constraints/${block_name}_$mode.sdc"}]
+puts "constraints begin: $sdc"
+sta::redirect_string_begin
+read_sdc $sdc
+set warnings [sta::redirect_string_end]
+puts $warnings
+puts "constraints end"
+if {[regexp {(?i)warning|error} $warnings]} {
+  lappend failures "$mode: the constraints warn"
+}
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift mode every gated register reads as unclocked. Shift is held to its
+# endpoints by sign-off, which times those registers.
+if {$mode eq "func"} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock -loops
+  set problems [string trim [sta::redirect_string_end]]
+  if {$problems ne ""} {
+    puts [join [lrange [split $problems \n] 0 20] \n]
+    lappend failures "$mode: check_setup finds unconstrained or unclocked logic"
   }
-  if {$mode eq "func"} break
+} else {
+  puts "$mode: endpoints not checked here, gated registers are unclocked in OpenSTA"
 }
 
 # macros

@@ -6,7 +6,7 @@ THREADS ?= 8
 NUM_PROFILES ?=
 CORE_PERIOD_PS := 941
 
-export FLOW_HOME PDK_ROOT THREADS
+export FLOW_HOME PDK_ROOT THREADS FLOW_BUILD
 export PROJECT := $(FLOW_PROJECT)
 
 cng_port_DESIGN ?= $(FLOW_PROJECT)/designs/cng_port.json
@@ -15,7 +15,10 @@ cng_port_PARAMS := $(if $(NUM_PROFILES),NUM_PROFILES $(NUM_PROFILES))
 cng_top_PARAMS :=
 cng_port_MACROS := fakeregfile_128x64
 cng_top_MACROS := fakeregfile_128x64
-cng_top_VIEWS := cng_port
+cng_port_BLACKBOXES :=
+cng_top_BLACKBOXES := cng_port
+cng_port_VIEWS :=
+cng_top_VIEWS = $(cng_port_BUILD)/views/cng_port.lef $(cng_port_BUILD)/views/cng_port.slow.lib $(cng_port_BUILD)/views/cng_port.fast.lib
 
 design_files = $(addprefix $(FLOW_PROJECT)/,$(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null))
 
@@ -37,17 +40,17 @@ $(1)_SETUP := $$(wildcard $$(FLOW)/$(1)/*.tcl) $$(wildcard $$(FLOW_PROJECT)/cons
 $(1)_ENV = BLOCK=$(1) BUILD=$$($(1)_BUILD)
 
 $$($(1)_BUILD)/synth.stamp: flow-always
-	$$(call stamp,$$($(1)_FILES) $$(FLOW)/synth.tcl,$$($(1)_PARAMS) $$(CORE_PERIOD_PS))
+	$$(call stamp,$$($(1)_FILES) $$(FLOW)/synth.tcl,$$($(1)_PARAMS) $$($(1)_BLACKBOXES) $$(CORE_PERIOD_PS))
 
 $$($(1)_BUILD)/synth.v: $$($(1)_BUILD)/synth.stamp
 	@test -n "$$($(1)_FILES)" || { echo "no RTL files in $$($(1)_DESIGN)"; exit 1; }
 	cd $$(FLOW_PROJECT) && BLOCK=$(1) OUT=$$($(1)_BUILD) CORE_PERIOD_PS=$$(CORE_PERIOD_PS) \
-	  MACROS="$$($(1)_MACROS)" PARAMS="$$($(1)_PARAMS)" FILES="$$($(1)_FILES)" \
+	  MACROS="$$($(1)_MACROS)" PARAMS="$$($(1)_PARAMS)" BLACKBOXES="$$($(1)_BLACKBOXES)" FILES="$$($(1)_FILES)" \
 	  yosys -c $$(FLOW)/synth.tcl > $$($(1)_BUILD)/synth.log 2>&1 || { tail -20 $$($(1)_BUILD)/synth.log; exit 1; }
 	$$(FLOW_PYTHON) $$(FLOW)/cell_count.py $$($(1)_BUILD)/synth_stat.txt | tee $$($(1)_BUILD)/synth.cells.rpt
 
 $$($(1)_BUILD)/floorplan.stamp: flow-always
-	$$(call stamp,$$($(1)_BUILD)/synth.v $$(FLOW)/floorplan.tcl $$(FLOW_COMMON) $$($(1)_SETUP),)
+	$$(call stamp,$$($(1)_BUILD)/synth.v $$($(1)_VIEWS) $$(FLOW)/floorplan.tcl $$(FLOW_COMMON) $$($(1)_SETUP),)
 
 $$($(1)_BUILD)/gplace.stamp: flow-always
 	$$(call stamp,$$($(1)_BUILD)/floorplan.odb $$(FLOW)/gplace.tcl $$(FLOW_COMMON) $$($(1)_SETUP),)
@@ -55,7 +58,7 @@ $$($(1)_BUILD)/gplace.stamp: flow-always
 $$($(1)_BUILD)/placed.stamp: flow-always
 	$$(call stamp,$$($(1)_BUILD)/gplace.odb $$(FLOW)/place.tcl $$(FLOW_COMMON) $$($(1)_SETUP),)
 
-$$($(1)_BUILD)/floorplan.odb: $$($(1)_BUILD)/synth.v $$($(1)_BUILD)/floorplan.stamp
+$$($(1)_BUILD)/floorplan.odb: $$($(1)_BUILD)/synth.v $$($(1)_VIEWS) $$($(1)_BUILD)/floorplan.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/floorplan.tcl > $$($(1)_BUILD)/floorplan.log 2>&1 || { tail -20 $$($(1)_BUILD)/floorplan.log; exit 1; }
 
 $$($(1)_BUILD)/gplace.odb: $$($(1)_BUILD)/floorplan.odb $$($(1)_BUILD)/gplace.stamp
@@ -73,7 +76,62 @@ $(1)-place: $$($(1)_BUILD)/placed.odb
 endef
 
 $(eval $(call block_rules,cng_port))
+
+# views of the placed partition for the top, one corner per session
+$(cng_port_BUILD)/abstract.stamp: flow-always
+	$(call stamp,$(cng_port_BUILD)/placed.odb $(FLOW)/abstract.tcl $(FLOW_COMMON) $(cng_port_SETUP),)
+
+$(cng_port_BUILD)/views/cng_port.lef $(cng_port_BUILD)/views/cng_port.slow.lib $(cng_port_BUILD)/views/cng_port.fast.lib &: \
+    $(cng_port_BUILD)/placed.odb $(cng_port_BUILD)/abstract.stamp
+	for corner in slow fast; do \
+	  CORNER=$$corner BLOCK=cng_port BUILD=$(cng_port_BUILD) $(OPENROAD_RUN) $(FLOW)/abstract.tcl \
+	    > $(cng_port_BUILD)/abstract.$$corner.log 2>&1 || { tail -20 $(cng_port_BUILD)/abstract.$$corner.log; exit 1; }; \
+	done
+
+cng_port-abstract: $(cng_top_VIEWS)
+.PHONY: cng_port-abstract
 $(eval $(call block_rules,cng_top))
 
 .PHONY: flow-always
 flow-always:
+
+# CI: the partition through global placement, held to its constraints, macros
+# and supplies in both modes
+CI_CHECK_RUN = PROJECT=$(FLOW_PROJECT) BLOCK=cng_port BUILD=$(cng_port_BUILD) ODB=$(cng_port_BUILD)/gplace.odb \
+  $(OPENROAD_RUN) $(FLOW)/ci_check.tcl
+
+flow-ci: $(cng_port_BUILD)/gplace.odb
+	for mode in func shift; do \
+	  MODE=$$mode $(CI_CHECK_RUN) > $(cng_port_BUILD)/ci_check.$$mode.log 2>&1 || { grep -A20 "constraints begin" $(cng_port_BUILD)/ci_check.$$mode.log | grep -v STA-1; exit 1; }; \
+	  grep "CI CHECK" $(cng_port_BUILD)/ci_check.$$mode.log; \
+	done
+
+# Each bad case must fail, for the reason it was built for.
+FLOW_CI_CASES := $(FLOW_PROJECT)/tests/cases/flow_ci
+flow-ci-test: $(cng_port_BUILD)/gplace.odb
+	@for case in unmatched:"the constraints warn" unconstrained:"finds unconstrained" \
+	    macro:"overlaps" supply:"supply pins unconnected"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; log=$(cng_port_BUILD)/ci_test.$$name.log; \
+	  if MODE=func DAMAGE=$(FLOW_CI_CASES)/damage_$$name.tcl $(CI_CHECK_RUN) > $$log 2>&1; then \
+	    echo "flow-ci-test: $$name passed the checks"; exit 1; fi; \
+	  grep -q "CI CHECK FAIL: .*$$reason" $$log || { echo "flow-ci-test: $$name failed for another reason"; grep "CI CHECK" $$log; exit 1; }; \
+	  echo "flow-ci-test: $$name fails as expected"; \
+	done
+
+# floorplan and scan targets on the placed database
+floorplan-check: $(cng_port_BUILD)/placed.odb
+	BLOCK=cng_port ODB=$< openroad -no_init -exit $(FLOW_PROJECT)/scripts/floorplan_check.tcl > $(cng_port_BUILD)/floorplan_check.log 2>&1; \
+	  status=$$?; grep -E "utilization|chain|FLOORPLAN" $(cng_port_BUILD)/floorplan_check.log; exit $$status
+
+FLOORPLAN_CASE := $(FLOW_PROJECT)/tests/cases/floorplan_check
+floorplan-check-test: $(cng_port_BUILD)/placed.odb
+	@log=$(cng_port_BUILD)/floorplan_check_test.log; \
+	if BLOCK=cng_port ODB=$< SETUP=$(FLOORPLAN_CASE)/setup.tcl DAMAGE=$(FLOORPLAN_CASE)/damage.tcl \
+	    openroad -no_init -exit $(FLOW_PROJECT)/scripts/floorplan_check.tcl > $$log 2>&1; then \
+	  echo "floorplan-check-test: the bad case passed"; exit 1; fi; \
+	while read -r expected; do \
+	  grep "FLOORPLAN CHECK FAIL:" $$log | grep -qF "$$expected" || { echo "floorplan-check-test: no failure '$$expected'"; exit 1; }; \
+	done < $(FLOORPLAN_CASE)/expected.txt; \
+	echo "floorplan-check-test: the bad case fails on every damaged target"
+
+.PHONY: flow-ci flow-ci-test floorplan-check floorplan-check-test

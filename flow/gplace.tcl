@@ -8,14 +8,13 @@ read_constraints func
 restrict_cells
 set_wire_parasitics
 
-# A first placement without pins lets the io placer put each face-edge pin
-# next to its logic.
+# A first placement without pins orders the scan chains by location and lets
+# the io placer put each face-edge pin, scan ports too, next to its logic.
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
-global_placement -timing_driven -routability_driven -density $place_density
-
 source $flow_dir/$block_name/scan.tcl
 global_connect
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
+global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 report_stage gplace

@@ -19,9 +19,10 @@ proc kit_libraries {corner} {
   return $files
 }
 
-# Both corners are loaded in every session. The SRAM has a typical view only,
-# so that view stands in at both corners and carries the SDC's derate.
-proc load_libraries {{views {}}} {
+# Both corners are loaded unless a view is written. The SRAM has a typical
+# view only, so that view stands in at both corners and carries the SDC's
+# derate. Hardened blocks come as the LEF and Liberty of their own views.
+proc load_libraries {{corners {slow fast}}} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -29,21 +30,38 @@ proc load_libraries {{views {}}} {
   foreach name $::macro_masters {
     read_lef $::platform/lef/$name.lef
   }
-  foreach {name lef} $views {
-    read_lef $lef
+  foreach name $::hard_blocks {
+    read_lef $::env(FLOW_BUILD)/$name/views/$name.lef
   }
-  define_corners slow fast
-  foreach {corner kit} {slow SS fast FF} {
-    foreach lib [kit_libraries $kit] {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [kit_libraries [dict get {slow SS fast FF} $corner]] {
       read_liberty -corner $corner $lib
     }
     foreach name $::macro_masters {
       read_liberty -corner $corner $::platform/lib/NLDM/$name.lib
     }
-    foreach {name lef} $views {
-      read_liberty -corner $corner $::build/../$name/views/$name.$corner.lib
+    foreach name $::hard_blocks {
+      read_liberty -corner $corner $::env(FLOW_BUILD)/$name/views/$name.$corner.lib
     }
   }
+}
+
+# The core grid of every level starts with the cell rows: M1 and M2 rails
+# under M5 and M6 straps.
+proc define_core_grid {grid pin_layer} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name $grid -voltage_domains CORE -pins $pin_layer
+  add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid $grid -layers {M1 M2}
+  add_pdn_connect -grid $grid -layers {M2 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
 }
 
 proc set_wire_parasitics {} {

@@ -65,20 +65,33 @@ proc scan_flops {} {
   return $found
 }
 
-# A flop whose D comes straight from a register of the other clock is the
-# first stage of a synchronizer. A chain must not end there.
+# A flop fed from a register of the other clock, through at most a few gates
+# (the synchronizer's own reset gating), is the first stage of a
+# synchronizer. A chain must not end there.
 proc first_stage {inst domain_of} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set source [$iterm getInst]
-    if {[dict exists $domain_of [$source getName]] && \
-        [dict get $domain_of [$source getName]] ne [dict get $domain_of [$inst getName]]} {
-      return 1
+  set own [dict get $domain_of [$inst getName]]
+  set frontier [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set source [$iterm getInst]
+        if {[dict exists $domain_of [$source getName]]} {
+          if {[dict get $domain_of [$source getName]] ne $own} {
+            return 1
+          }
+          continue
+        }
+        foreach input [$source getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
     }
+    set frontier $next
   }
   return 0
 }
@@ -111,7 +124,9 @@ proc connect_output {block inst net_name} {
   return $net
 }
 
-# chains: {chain clock}, stitched by location after global placement
+# chains: {chain clock source sink}, stitched by location after global
+# placement. The source is an input port. The sink is an output port or the
+# scan input pin of a hardened block, given as INSTANCE/PIN.
 proc scan_stitch {chains} {
   set block [ord::get_db_block]
   set domain_of {}
@@ -121,7 +136,7 @@ proc scan_stitch {chains} {
     dict set domain_of [$inst getName] $root
     dict lappend members $root $inst
   }
-  set clocks [lsort -unique [lmap {chain clock} $chains {set clock}]]
+  set clocks [lsort -unique [lmap {chain clock source sink} $chains {set clock}]]
   foreach root [dict keys $members] {
     if {$root ni $clocks} {
       error "scan: [llength [dict get $members $root]] flops on clock '$root', which no chain serves"
@@ -129,20 +144,28 @@ proc scan_stitch {chains} {
   }
 
   foreach clock $clocks {
-    set indices [lmap {chain c} $chains {if {$c ne $clock} continue; set chain}]
+    set ends [lmap {chain c source sink} $chains {if {$c ne $clock} continue; list $chain $source $sink}]
+    set flops [expr {[dict exists $members $clock] ? [dict get $members $clock] : {}}]
     set flops [lsort -command {apply {{a b} {
-      expr {[lindex [location $a] 0] < [lindex [location $b] 0] ? -1 : 1}}}} [dict get $members $clock]]
-    set share [expr {int(ceil(double([llength $flops]) / [llength $indices]))}]
-    foreach chain $indices {
+      expr {[lindex [location $a] 0] < [lindex [location $b] 0] ? -1 : 1}}}} $flops]
+    set share [expr {int(ceil(double([llength $flops]) / [llength $ends]))}]
+    foreach end $ends {
+      lassign $end chain source sink
       set group [lrange $flops 0 [expr {$share - 1}]]
       set flops [lrange $flops $share end]
       set ordered [serpentine $group 6.0]
       for {set last [expr {[llength $ordered] - 1}]} {$last > 0} {incr last -1} {
         if {![first_stage [lindex $ordered $last] $domain_of]} break
       }
-      set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+      if {[llength $ordered]} {
+        set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+      }
 
-      set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      set sink_term [find_term $block $sink]
+      set previous [[find_term $block $source] getNet]
+      if {[$sink_term getNet] eq $previous} {
+        $sink_term disconnect
+      }
       foreach inst $ordered {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
@@ -151,24 +174,37 @@ proc scan_stitch {chains} {
         $si connect $previous
         set previous [connect_output $block $inst "scan_chain${chain}_[llength $ordered]"]
       }
-      set_scan_out $block $chain $previous [lindex $ordered end]
-      puts "scan: chain $chain on $clock, [llength $ordered] flops"
+      drive_sink $block $chain $previous $sink_term [lindex $ordered end]
+      puts "scan: chain $chain on $clock, [llength $ordered] flops, from $source to $sink"
     }
   }
 }
 
-# The port was tied off in the netlist. It gets its own net and a buffer beside
-# the last flop, so the functional net keeps its load.
-proc set_scan_out {block chain net last} {
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set old [$port getNet]
-  $port disconnect
-  remove_dangling $old
-  set port_net [odb::dbNet_create $block "scan_out_$chain"]
-  $port connect $port_net
+proc find_term {block name} {
+  if {[regexp {^(.+)/([^/]+)$} $name -> inst pin]} {
+    return [[$block findInst $inst] findITerm $pin]
+  }
+  return [$block findBTerm $name]
+}
+
+# The sink was tied off, or joined straight to the source, in the netlist. It
+# gets its own net and a buffer beside the last flop, so the functional net
+# keeps its load.
+proc drive_sink {block chain net sink last} {
+  set old [$sink getNet]
+  if {$old ne "NULL"} {
+    $sink disconnect
+    remove_dangling $old
+  }
+  if {$last eq ""} {
+    $sink connect $net
+    return
+  }
+  set sink_net [odb::dbNet_create $block "scan_out_$chain"]
+  $sink connect $sink_net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm Y] connect $sink_net
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
 }

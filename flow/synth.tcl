@@ -21,9 +21,10 @@ foreach name $::env(MACROS) {
   lappend macro_libs $libdir/$name.lib
 }
 
-# DFFHQx4 has no scan twin, and the scan flops have neither an asynchronous
-# reset nor a low-active clock, so only DFFHQN* is left for the mapper.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+# DFFHQx4 has no scan twin and the scan flops have no low-active clock, so
+# logic maps to DFFHQN*. Only the reset synchronizers keep DFFASRHQN, which
+# stays out of the chains.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
@@ -35,12 +36,17 @@ set slang_args [list -D SYNTHESIS --top $block --ignore-assertions]
 foreach {name value} $::env(PARAMS) {
   lappend slang_args -G $name=$value
 }
+foreach name $::env(BLACKBOXES) {
+  lappend slang_args --blackboxed-module $name
+}
 read_slang {*}$slang_args {*}$::env(FILES)
 setattr -unset init
 
 hierarchy -check -top $block
-synth -top $block -flatten -noabc -run :fine
-synth -top $block -noabc -run fine:check
+synth -top $block -flatten -noabc -booth -run :fine
+# Kogge-Stone carry logic and Booth multipliers, since the default ripple
+# carry of a 48-bit counter alone is deeper than the cycle
+synth -top $block -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 opt_clean -purge
 
 # registers take the name of the wire they drive, bit by bit

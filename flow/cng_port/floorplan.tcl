@@ -49,23 +49,18 @@ foreach inst [macro_insts fakeregfile_128x64] {
 }
 
 # keep-outs and taps
+foreach inst [macro_insts fakeregfile_128x64] {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {[ord::dbu_to_microns [$box xMin]] - $sram_halo}] [expr {[ord::dbu_to_microns [$box yMin]] - $sram_halo}] \
+    [expr {[ord::dbu_to_microns [$box xMax]] + $sram_halo}] [expr {min([ord::dbu_to_microns [$box yMax]] + $sram_halo, $core_top)}]]
+}
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # power grid
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+define_core_grid core M6
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
@@ -94,5 +89,5 @@ set_io_pin_constraint -pin_names $face -region bottom:*
 
 # Both clocks enter at the centre of the face edge, where the top's tree ends.
 set clock_x [expr {round(($die_width / 2) / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$clock_x - 0.96}] 0] -pin_size {0.024 0.048}
-place_pin -pin_name ring_clk -layer $pin_layer_vertical -location [list [expr {$clock_x + 0.96}] 0] -pin_size {0.024 0.048}
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$clock_x - 0.96}] 0.042] -pin_size {0.024 0.084}
+place_pin -pin_name ring_clk -layer $pin_layer_vertical -location [list [expr {$clock_x + 0.96}] 0.042] -pin_size {0.024 0.084}

@@ -1,4 +1,5 @@
 set macro_masters {fakeregfile_128x64}
+set hard_blocks {}
 
 # routing
 set min_layer M2

@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] lib.tcl]
+source $flow_dir/$block_name/setup.tcl
+
+# one corner per session, so each view keeps its own clock-to-output
+set corner $::env(CORNER)
+load_libraries [list $corner]
+read_db $build/placed.odb
+set view_model 1
+read_constraints func
+set_wire_parasitics
+estimate_parasitics -placement
+
+file mkdir $build/views
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $build/views/$block_name.$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$block_name.lef
+}

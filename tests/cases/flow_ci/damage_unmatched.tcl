@@ -1,0 +1,1 @@
+set sdc_override [file join [file dirname [info script]] unmatched.sdc]
