@@ -36,8 +36,10 @@ Number the ``core_clk`` cycles so that cycle 0 ends with the first rising
 edge at which ``core_rst_n`` is sampled high. The block accepts descriptors
 presented in cycle 4 and later, and drops every descriptor presented
 earlier.
-``fwd_valid_<p>``, ``fb_valid`` and ``ring_out_valid`` are low while the
-domain behind them is in reset.
+``fwd_valid_<p>`` and ``fb_valid`` are low from the third ``core_clk`` cycle
+after ``core_rst_n`` falls until valid descriptors flow again, and
+``ring_out_valid`` is low from the third ``ring_clk`` cycle after
+``ring_rst_n`` falls until the ring reset ends.
 
 Dequeue descriptors (west edge)
 -------------------------------
@@ -244,6 +246,9 @@ the first cycle in which no forwarded packet leaves.
    * - otherwise
      - 0
 
+The first row that applies gives the status. A request is unanswered until
+its response leaves on ``ring_out``.
+
 A request that reaches its station within 4 ``ring_clk`` cycles after that
 station's core reset ends may be answered with status 2 or performed. A
 request claimed while the ring domain is in reset, or in flight when the
@@ -256,8 +261,9 @@ by every descriptor that reaches them after that cycle.
 Partition registers (stations 1 to 8)
 -------------------------------------
 
-Addresses are word addresses. Unlisted addresses are refused.
-``NUM_PROFILES`` is 16.
+Addresses are word addresses. Unlisted addresses are refused. Bits that a
+register does not hold read as 0 and are ignored when written, and a range
+check looks only at the bits held. ``NUM_PROFILES`` is 16.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +404,8 @@ like every partition register, are cleared only by the core reset.
 
 Profile words 0 and 1 are written to one staging register shared by all
 profiles. A write to word 2 of profile p loads all three words of profile p
-in one cycle, words 0 and 1 from the staging register. A read returns the
+in one cycle, words 0 and 1 from the staging register. The staging register
+resets to the reset values of words 0 and 1. A read returns the
 loaded profile, not the staging register. Bits 31:30 of word 1 and 31:24
 of word 2 read as 0 and are ignored when written. Each descriptor uses
 one version of its profile for every step.
@@ -455,7 +462,9 @@ reads of ``TOD_NS_LO`` and ``TOD_NS_HI`` that follow it. Writes to
 ``TOD_FRAC`` and ``TOD_NS_LO`` go to a staging register. A write to
 ``TOD_NS_HI`` loads all 80 bits into the counter in one cycle, and that
 cycle's increment is lost. ``INC_FRAC`` is staged likewise and loaded with
-``INC_NS``. Reads of ``INC_FRAC`` and ``INC_NS`` return the loaded value.
+``INC_NS``. The time-of-day staging register resets to 0 and the increment
+staging register to 0xF0F0F0F1. Bits that a hub register does not hold read
+as 0 and are ignored when written. Reads of ``INC_FRAC`` and ``INC_NS`` return the loaded value.
 
 Time of day
 -----------
