@@ -260,10 +260,12 @@ Row read from the SRAM (S3). Let N = (c - ``tag``) mod 2\ :sup:`20`.
   decay(fold(``average``, util(``count``)), min(N - 1, 256)), and the
   ``peak`` row as all zeros.
 
-Forwarding (S3, S4). The read for a descriptor misses the writes of the
-three descriptors just ahead of it. Among those of them that have the same
-queue, the nearest one's written rows (``qstate`` and ``peak``) replace the
-rows read. A forwarded row is used as written, with no decay.
+Forwarding (S3, S4). The rows that a descriptor uses are those written by
+the last earlier descriptor of its queue. When that descriptor was presented
+in one of the three cycles before this one, its written rows (``qstate`` and
+``peak``) are used as written, with no decay. Otherwise they are taken as a
+row read from the SRAM, with the rule above. The two differ only after the
+time of day is loaded.
 
 Update (S4), on the row chosen above, with ``depth`` and ``sojourn`` of the
 descriptor:
@@ -326,9 +328,9 @@ Notification
 
 A marked descriptor is a notification candidate. Its bucket is
 ``flow_hash[7:0] XOR flow_hash[15:8]``, and the state of the bucket is
-(``armed``, ``time``) in ``notify`` row bucket >> 1, half bucket[0]. The
-state is forwarded from the two descriptors just ahead in the same way as
-the queue state, by bucket.
+(``armed``, ``time``) in ``notify`` row bucket >> 1, half bucket[0].  The
+state used is the one written by the last earlier notification of the
+bucket, however recent.
 
 * The candidate is due if ``armed`` = 0, or if
   (``stamp`` - ``time``) mod 2\ :sup:`31` >= ``pace_interval`` x 32.
