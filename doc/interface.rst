@@ -35,7 +35,9 @@ Clocks and resets
 Number the ``core_clk`` cycles so that cycle 0 ends with the first rising
 edge at which ``core_rst_n`` is sampled high. The block accepts descriptors
 presented in cycle 4 and later, and drops every descriptor presented
-earlier.
+earlier. The ring domain counts ``ring_clk`` cycles from ``ring_rst_n``
+in the same way. It takes packets presented on ``ring_in`` in ring cycle 4
+and later, and drops every packet presented earlier.
 ``fwd_valid_<p>`` and ``fb_valid`` are low from the third ``core_clk`` cycle
 after ``core_rst_n`` falls until valid descriptors flow again, and
 ``ring_out_valid`` is low from the third ``ring_clk`` cycle after
