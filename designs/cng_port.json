@@ -67,7 +67,16 @@
   "seconds": 40,
   "instance": "dut.u_port0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=core_reset +seed=1",
+   "+test=ring_reset +seed=1",
+   "+test=reset_sweep +seed=1",
+   "+test=cleared +seed=1",
+   "+test=idle_windows +seed=1",
+   "+test=credits +seed=1",
+   "+test=profile_rewrite +seed=1",
+   "+test=marking +seed=1",
+   "+test=ring +seed=1"
   ]
  },
  "spec": "doc/plan.rst",
