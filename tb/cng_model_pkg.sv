@@ -144,12 +144,14 @@ package cng_model_pkg;
     int            sent;
     int            hold_slack;
     int            errors;
+    bit            quiet;
     string         last_error;
 
     function new(int index);
       port_index = index;
       hold_slack = 6;
       errors = 0;
+      quiet = 1'b0;
       foreach (decay_factor[i])
         decay_factor[i] = 17'h0;
       reset();
@@ -162,7 +164,8 @@ package cng_model_pkg;
     function void fail(string message);
       errors++;
       last_error = message;
-      $display("ERROR: partition %0d: %s", port_index, message);
+      if (!quiet)
+        $display("ERROR: partition %0d: %s", port_index, message);
     endfunction
 
     function void reset();
@@ -171,7 +174,7 @@ package cng_model_pkg;
       mon_queue = 7'd0;
       mon_peak = 64'h0;
       mon_peak_high = 32'h0;
-      staging = 64'h0;
+      staging = {profile_word(PROFILE_RESET, 1), profile_word(PROFILE_RESET, 0)};
       foreach (recip[b])
         recip[b] = RECIP_RESET;
       foreach (qmap[q])
@@ -521,7 +524,7 @@ package cng_model_pkg;
     function void reset();
       inc_frac = INC_FRAC_RESET;
       inc_ns = 8'h0;
-      inc_staging = 32'h0;
+      inc_staging = INC_FRAC_RESET;
       tod_frac_staging = 32'h0;
       tod_low_staging = 32'h0;
       feedback_count = 48'h0;

@@ -158,6 +158,7 @@ module cng_model_test;
     model.account(make(1, 64, 500, 32'd1000, 16'h1234), current, 32'd1320, 12);
     expect_value("due after interval", model.candidates.size(), 1);
     model.errors = 0;
+    model.quiet = 1'b1;
     model.resolve(1'b1);
     expect_value("a due candidate with credits is never held", model.errors, 1);
 

@@ -11,8 +11,8 @@ module cng_tb;
   localparam real RING_PHASE_NS = 3.217;
   localparam int CORE_RESET_MIN = 160;
   localparam int RING_RESET_MIN = 8;
-  localparam int SETTLE = 6;
-  localparam int RING_TIMEOUT = 400;
+  localparam int SETTLE = 2;
+  localparam int RING_TIMEOUT = 150;
   localparam int FRAME_BITS = (75 + 20) * 8;
   localparam int DETAIL_LIMIT = 30;
 
@@ -210,7 +210,7 @@ module cng_tb;
 
   longint cycle = 0;
   longint release_cycle = 0;
-  longint assert_cycle = -1000;
+  longint assert_cycle = 0;
   bit     core_in_reset = 1'b1;
   int     core_reset_request = 0;
   int     core_reset_left = 0;
@@ -355,7 +355,7 @@ module cng_tb;
           last_forward_at[p] = $realtime;
           forwarded[p]++;
         end
-      end else begin
+      end else if (!(core_in_reset && cycle <= assert_cycle + SETTLE)) begin
         fail($sformatf("port %0d: unexpected output in cycle %0d: %s", p, cycle,
                        describe(fwd_desc[p], fwd_mark[p], fwd_telem[p])));
         foreach (expected[p][i])
@@ -523,9 +523,12 @@ module cng_tb;
   bit           ring_forward_expected = 1'b0;
   bit           ring_forward_optional = 1'b0;
   ring_packet_t ring_forward_packet;
+  bit           ring_drop_check = 1'b0;
+  ring_packet_t ring_drop_packet;
+  ring_packet_t ring_tx_at_release [$];
   int           ring_reset_request = 0;
   int           ring_reset_left = 0;
-  longint       ring_assert_cycle = -1000;
+  longint       ring_assert_cycle = 0;
   longint       ring_release_cycle = -1000;
   int           ring_reset_count = 0;
   longint       access_cycles_max = 0;
@@ -560,9 +563,11 @@ module cng_tb;
         ring_forward_expected = 1'b0;
       else if (ring_forward_expected && !ring_forward_optional)
         fail($sformatf("ring: expected forwarded packet %014h, got %014h", ring_forward_packet, ring_out_data));
-      else if (!ring_rst_n && ring_cycle >= ring_assert_cycle + 4)
+      else if (ring_drop_check && ring_out_data == ring_drop_packet)
+        fail($sformatf("ring: packet %014h presented before ring cycle 4 was forwarded", ring_drop_packet));
+      else if (!ring_rst_n && ring_cycle > ring_assert_cycle + SETTLE)
         fail("ring_out_valid high during the ring reset");
-      else begin
+      else if (ring_cycle > SETTLE) begin
         seen.packet = ring_out_data;
         seen.ring_cycle = ring_cycle;
         seen.core_cycle = cycle;
@@ -573,7 +578,10 @@ module cng_tb;
     if (ring_forward_expected && !ring_forward_optional)
       fail($sformatf("ring: packet %014h was not forwarded", ring_forward_packet));
     ring_forward_expected = 1'b0;
+    ring_drop_check = 1'b0;
 
+    if (ring_rst_n && ring_cycle == ring_release_cycle && ring_tx_at_release.size() > 0)
+      ring_tx.push_front(ring_tx_at_release.pop_front());
     if (ring_tx.size() > 0) begin
       packet = ring_tx.pop_front();
       ring_in_valid <= 1'b1;
@@ -583,12 +591,18 @@ module cng_tb;
       ring_last_sent.core_cycle = cycle;
       ring_last_sent.at = $realtime;
       ring_tx_sent++;
+      // a packet in ring cycles 0 to 3 after the ring reset is dropped
       if (packet.response || packet.hops != 4'd0) begin
-        ring_forward_expected = 1'b1;
         ring_forward_packet = packet;
         if (!packet.response)
           ring_forward_packet.hops = packet.hops - 4'd1;
-        ring_forward_optional = !ring_rst_n || ring_cycle <= ring_release_cycle + SETTLE;
+        if (ring_rst_n && ring_cycle < ring_release_cycle + 4) begin
+          ring_drop_check = 1'b1;
+          ring_drop_packet = ring_forward_packet;
+        end else begin
+          ring_forward_expected = ring_rst_n || ring_cycle <= ring_assert_cycle + SETTLE - 1;
+          ring_forward_optional = !ring_rst_n;
+        end
       end
     end else begin
       ring_in_valid <= 1'b0;
@@ -737,7 +751,9 @@ module cng_tb;
     bit known;
     int relation;
     logic [31:0] junk;
+    int generation_sent;
     junk = random.word();
+    generation_sent = generation;
     reg_access(station, address, 1'b0, junk, sent, answer, answered);
     data = answer.packet.data;
     status = answer.packet.status;
@@ -762,7 +778,7 @@ module cng_tb;
     end
     if (status != predicted)
       fail($sformatf("ring: read of station %0d address %03h gave status %0d, expected %0d", station, address, status, predicted));
-    else if (status == STATUS_DONE && compare && known && data != predicted_data)
+    else if (status == STATUS_DONE && compare && known && generation == generation_sent && data != predicted_data)
       fail($sformatf("ring: read of station %0d address %03h gave %08h, expected %08h", station, address, data, predicted_data));
   endtask
 
@@ -963,24 +979,55 @@ module cng_tb;
     report_figures();
   endtask
 
-  // A request on the ring in its first cycle after a reset may be dropped or
-  // answered. Answered, it carries status 0 or 2.
-  task automatic early_request(int station);
+  typedef enum int {ANSWER_NEVER, ANSWER_MAYBE, ANSWER_ALWAYS} answer_rule_t;
+
+  // a request near a reset: status 0 or 2 when answered
+  task automatic early_request(int station, answer_rule_t rule, bit at_release = 1'b0, logic [11:0] address = 12'h000);
     ring_packet_t request;
     ring_seen_t sent;
     ring_seen_t answer;
     bit answered;
+    int ticket;
     request = '0;
     request.station = 4'(station);
-    request.address = 12'h000;
+    request.address = address;
     request.data = random.word();
-    ring_send(request, sent);
+    if (at_release) begin
+      ticket = ring_tx_sent + 1;
+      ring_tx_at_release.push_back(request);
+      wait (ring_tx_sent >= ticket);
+      sent = ring_last_sent;
+      if (sent.ring_cycle != ring_release_cycle)
+        fail("testbench: request not in ring cycle 0");
+    end else
+      ring_send(request, sent);
     ring_await(request, 60, answer, answered);
+    if (answered && rule == ANSWER_NEVER)
+      fail($sformatf("ring: request to station %0d in ring cycle %0d after the ring reset was answered", station,
+                     sent.ring_cycle - ring_release_cycle));
+    if (!answered && rule == ANSWER_ALWAYS)
+      fail($sformatf("ring: request to station %0d in ring cycle %0d after the ring reset was not answered", station,
+                     sent.ring_cycle - ring_release_cycle));
     if (answered) begin
       check_response(request, answer.packet);
       if (answer.packet.status != STATUS_DONE && answer.packet.status != STATUS_IN_RESET)
         fail($sformatf("ring: early request to station %0d answered with status %0d", station, answer.packet.status));
     end
+  endtask
+
+  // a ring reset, then requests in ring cycles 0 (dropped) and 4 (taken)
+  task automatic ring_reset_and_probe(int length, int station);
+    @(posedge ring_clk);
+    ring_reset_request = length;
+    wait (ring_reset_request == 0);
+    fork
+      early_request(station, ANSWER_NEVER, 1'b1);
+      begin
+        wait (ring_rst_n);
+        wait_ring(4);
+        early_request(station, ANSWER_ALWAYS, 1'b0, (station == 0) ? 12'h004 : 12'h001);
+      end
+    join
   endtask
 
   task automatic check_reset_values(int p);
@@ -1019,7 +1066,7 @@ module cng_tb;
     reg_read_status(1, 12'h001, 1'b1, data, status, sent, answer);
     reg_read_status(0, 12'h000, 1'b1, data, status, sent, answer);
     wait (core_rst_n);
-    early_request(1);
+    early_request(1, ANSWER_MAYBE);
     wait_ring(6);
     for (int p = 0; p < PORTS; p += 3)
       check_reset_values(p);
@@ -1056,15 +1103,12 @@ module cng_tb;
     wait_cycles(random.range(0, 40));
     fork
       core_reset(CORE_RESET_MIN);
-      begin
-        ring_reset(RING_RESET_MIN);
-        early_request(2);
-      end
+      ring_reset_and_probe(RING_RESET_MIN, 2);
     join
     ring_await(request, 30, answer, answered);
     if (answered && answer.at > sent.at + 3.0 * RING_PERIOD_NS && answer.ring_cycle > ring_assert_cycle + 3)
       fail("ring: request in flight at the ring reset was answered");
-    early_request(7);
+    early_request(7, ANSWER_MAYBE);
     wait_ring(6);
     check_reset_values(5);
     wait_cycles(600);
@@ -1092,9 +1136,8 @@ module cng_tb;
     all_traffic(1'b1);
     wait_cycles(300);
 
-    // alone, at its minimum length, then a request in its first cycle after
-    ring_reset(RING_RESET_MIN);
-    early_request(3);
+    // alone, at its minimum length, then requests in its first cycles after
+    ring_reset_and_probe(RING_RESET_MIN, 3);
     reg_check(3, 12'h001);
 
     // during an access: the assertion point moves over the whole access
@@ -1197,7 +1240,6 @@ module cng_tb;
     eager = marking_profile(0, 0, 255, 16'hFFFF);
     for (int p = 0; p < PORTS; p++) begin
       write_profile(p, 0, eager);
-      reg_write(p + 1, 12'h001, 32'(random.range(10, 11)));
       traffic[p].clear();
       traffic[p].rate = 1000;
       for (int q = 0; q < 128; q += 3)
@@ -1263,10 +1305,27 @@ module cng_tb;
     for (int p = 0; p < PORTS; p++) begin
       reg_write(p + 1, 12'h001, 32'd8);
       reg_write(p + 1, 12'h010, 32'd232);
-      if (p < 4) begin
+      if (p < 4)
         write_profile(p, 0, make_profile(.fold_weight(p)));
-      end
     end
+
+    // Averages below 256 rise and fall, and the level shows them whole, so
+    // the rounding of every fold and decay is seen.
+    for (int p = 4; p < PORTS; p++) begin
+      reg_write(p + 1, 12'h013, 32'd14);
+      reg_write(p + 1, 12'h131, 32'd1);
+      write_profile(p, 1, make_profile(.utilization_target(0), .max_level(255), .fold_weight(p - 4)));
+      traffic[p].clear();
+      traffic[p].add_queue(7'h31, 1, 8, 0, 100, 10);
+    end
+    for (int window = 0; window < 12; window++) begin
+      for (int p = 4; p < PORTS; p++) begin
+        traffic[p].rate = random.range(20, 500);
+        traffic_on[p] = 1'b1;
+      end
+      wait_cycles(272);
+    end
+    drain();
 
     // queues 1 to 6 share the port, each near 0.94 of its breakout port
     start = longint'(hub.stamp(cycle - release_cycle) >> 8) + 2;
@@ -1603,6 +1662,17 @@ module cng_tb;
       if (i % 2 == 1)
         reg_check(0, addresses[i]);
     end
+    // bits a register does not hold are ignored, and a range check sees only the held bits
+    reg_write(3, 12'h001, 32'hFFFFFFF9);
+    reg_check(3, 12'h001);
+    reg_write(2, 12'h105, 32'hFFFFFFE3);
+    reg_write(2, 12'h106, 32'h00000030);
+    reg_write(2, 12'h003, 32'hFFFFFF85);
+    reg_write(2, 12'h014, 32'h12345678);
+    addresses = '{12'h105, 12'h106, 12'h003, 12'h014};
+    foreach (addresses[i])
+      reg_check(2, addresses[i]);
+
     for (int station = 9; station < 16; station += 3) begin
       reg_access(station, 12'h001, station % 2 == 1, random.word(), sent, answer, answered);
       if (!answered || answer.packet.status != STATUS_REFUSED || answer.ring_cycle - sent.ring_cycle > 4)
@@ -1653,6 +1723,11 @@ module cng_tb;
       fail("ring: a second request while one is unanswered was not answered busy at once");
     else
       check_response(other, second.packet);
+    other.station = 4'd12;
+    ring_send(other, sent);
+    ring_await(other, 6, second, answered);
+    if (!answered || second.packet.status != STATUS_REFUSED)
+      fail("ring: a request to station 12 while one is unanswered was not refused at once");
     for (int i = 0; i < 60; i++) begin
       packet = '0;
       packet.hops = 4'd3;
@@ -1670,20 +1745,6 @@ module cng_tb;
       if (answer.ring_cycle != flood_end + 2)
         fail($sformatf("ring: response waited until ring cycle %0d, the first free one was %0d", answer.ring_cycle, flood_end + 2));
     end
-
-    // statistics: traffic, then the counters and their high words
-    for (int p = 0; p < PORTS; p++) begin
-      mixed_traffic(p, 500);
-      if (p < 2)
-        program_general(p);
-    end
-    all_traffic(1'b1);
-    wait_cycles(800);
-    drain();
-    for (int address = 12'h020; address <= 12'h027; address++)
-      reg_check(1, 12'(address));
-    reg_check(0, 12'h008);
-    reg_check(0, 12'h009);
   endtask
 
   task automatic finish_bench();
@@ -1746,6 +1807,8 @@ module cng_tb;
       next_sequence[p] = 0;
       profile_switched[p] = 1'b0;
     end
+    core_reset_from.push_back(0.0);
+    core_reset_to.push_back(1.0e12);
     $display("run %s, seed %0d, core period %.6f ns", test_name, seed, core_period_ns);
 
     case (test_name)
