@@ -237,6 +237,8 @@ module cng_tb;
   int      latency_max = 0;
   longint  mark_differences = 0;
   longint  checked_total = 0;
+  longint  window_former = 0;
+  longint  window_current = 0;
   longint  marked_total = 0;
   longint  notified_total = 0;
   longint  held_total = 0;
@@ -314,10 +316,13 @@ module cng_tb;
     former_matches = e.both && seen.desc == e.former.desc && seen.mark == e.former.mark && seen.telem == e.former.telem;
     chosen = e.current;
     if (current_matches && !former_matches) begin
-      if (e.both)
+      if (e.both) begin
         profile_switched[p] = 1'b1;
+        window_current++;
+      end
     end else if (former_matches && !current_matches) begin
       chosen = e.former;
+      window_former++;
       if (profile_switched[p])
         fail($sformatf("port %0d: descriptor of cycle %0d used the old profile after a later one used the new", p, e.cycle));
     end else if (!current_matches) begin
@@ -1493,6 +1498,9 @@ module cng_tb;
       wait_cycles(150);
     end
     drain();
+    note($sformatf("during profile loads %0d descriptors used the old profile and %0d the new", window_former, window_current));
+    if (window_former == 0 || window_current == 0)
+      fail("profile loads under traffic showed no old and new profile use");
     reg_check(3, 12'h022);
     reg_check(6, 12'h022);
     reg_check(0, 12'h008);
