@@ -1,8 +1,5 @@
 source /opt/signoff/sdc.tcl
-
-# clocks
-set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+source [file join [file dirname [info script]] cng_common.sdc]
 
 # ports
 # Views for the top are written without the clock drivers, which the timing
@@ -17,7 +14,7 @@ set_load 5 [all_outputs]
 set core_side [at_mean_arrival core_clk]
 set ring_side [at_mean_arrival ring_clk]
 
-# core_clk, west edge: 425 ps at the top plus 40 ps for the top's channel buffer
+# core_clk, west edge, 425 ps at the top and 40 ps for its channel buffer
 set_input_delay {*}$core_side -max 465 [get_ports {deq_valid deq_desc[*]}]
 set_input_delay {*}$core_side -min 0 [get_ports {deq_valid deq_desc[*]}]
 
@@ -56,27 +53,11 @@ set_output_delay {*}$ring_side -max $ring_scan_budget [get_ports {scan_out[3]}]
 set_output_delay {*}$ring_side -min 0 [get_ports {scan_out[3]}]
 
 # clock crossings
-# Every crossing ends in a two-flop synchronizer or in a word held stable for
-# the whole handshake, so only the wire and logic delay needs a bound. One
-# period of the faster clock settles a word before its request is seen.
-set crossing_bound [expr {min($core_period, $ring_period)}]
-# core to ring, bounded as above
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# ring to core, bounded as above
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # port_index is a strap tied at the top and never toggles, so its paths into
 # the ring domain get a whole ring period in place of the crossing bound
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports {port_index[*]}] -to [get_clocks ring_clk]
-# no hold relation between asynchronous clocks, the synchronizers resolve it
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# no hold relation between asynchronous clocks, the synchronizers resolve it
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # derates
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
 # The SRAM model is typical only, so its own arcs take 10% either way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]

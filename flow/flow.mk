@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := $(FLOW)/lib.tcl $(FLOW)/scan.tcl
+FLOW_COMMON := $(FLOW)/lib.tcl $(FLOW)/scan.tcl $(FLOW_PROJECT)/constraints/cng_common.sdc
 OPENROAD_RUN = openroad -no_init -exit -threads $(THREADS)
 
 define block_rules
@@ -68,11 +68,15 @@ $$($(1)_BUILD)/placed.odb: $$($(1)_BUILD)/gplace.odb $$($(1)_BUILD)/placed.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/place.tcl > $$($(1)_BUILD)/place.log 2>&1 || { tail -20 $$($(1)_BUILD)/place.log; exit 1; }
 	ODB=$$($(1)_BUILD)/placed.odb PNG=$$($(1)_BUILD)/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $$(FLOW)/image.tcl > $$($(1)_BUILD)/image.log 2>&1
 
+$(1)-floorplan-check: $$($(1)_BUILD)/placed.odb
+	BLOCK=$(1) ODB=$$< openroad -no_init -exit $$(FLOW_PROJECT)/scripts/floorplan_check.tcl > $$($(1)_BUILD)/floorplan_check.log 2>&1; \
+	  status=$$$$?; grep -E "utilization|chain|FLOORPLAN" $$($(1)_BUILD)/floorplan_check.log; exit $$$$status
+
 $(1)-synth: $$($(1)_BUILD)/synth.v
 $(1)-floorplan: $$($(1)_BUILD)/floorplan.odb
 $(1)-gplace: $$($(1)_BUILD)/gplace.odb
 $(1)-place: $$($(1)_BUILD)/placed.odb
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-floorplan-check
 endef
 
 $(eval $(call block_rules,cng_port))
@@ -101,27 +105,34 @@ CI_CHECK_RUN = PROJECT=$(FLOW_PROJECT) BLOCK=cng_port BUILD=$(cng_port_BUILD) OD
   $(OPENROAD_RUN) $(FLOW)/ci_check.tcl
 
 flow-ci: $(cng_port_BUILD)/gplace.odb
+	@for mode in func shift; do \
+	  MODE=$$mode $(CI_CHECK_RUN) > $(cng_port_BUILD)/ci_check.$$mode.log 2>&1 & \
+	done; \
+	wait; \
 	for mode in func shift; do \
-	  MODE=$$mode $(CI_CHECK_RUN) > $(cng_port_BUILD)/ci_check.$$mode.log 2>&1 || { grep -A20 "constraints begin" $(cng_port_BUILD)/ci_check.$$mode.log | grep -v STA-1; exit 1; }; \
-	  grep "CI CHECK" $(cng_port_BUILD)/ci_check.$$mode.log; \
+	  log=$(cng_port_BUILD)/ci_check.$$mode.log; \
+	  grep -q "CI CHECK PASS" $$log || { grep -A20 "constraints begin" $$log | grep -v STA-1; grep "CI CHECK" $$log; exit 1; }; \
+	  grep -h "CI CHECK\|not checked" $$log | sed "s/^/$$mode: /"; \
 	done
 
 # Each bad case must fail, for the reason it was built for.
-FLOW_CI_CASES := $(FLOW_PROJECT)/tests/cases/flow_ci
+FLOW_CI_CASES := unmatched:"the constraints warn" unconstrained:"finds unconstrained" macro:"overlaps" supply:"supply pins unconnected"
 flow-ci-test: $(cng_port_BUILD)/gplace.odb
-	@for case in unmatched:"the constraints warn" unconstrained:"finds unconstrained" \
-	    macro:"overlaps" supply:"supply pins unconnected"; do \
+	@for case in $(FLOW_CI_CASES); do \
+	  name=$${case%%:*}; \
+	  MODE=func DAMAGE=$(FLOW_PROJECT)/tests/cases/flow_ci/damage_$$name.tcl $(CI_CHECK_RUN) \
+	    > $(cng_port_BUILD)/ci_test.$$name.log 2>&1 & \
+	done; \
+	wait; \
+	for case in $(FLOW_CI_CASES); do \
 	  name=$${case%%:*}; reason=$${case#*:}; log=$(cng_port_BUILD)/ci_test.$$name.log; \
-	  if MODE=func DAMAGE=$(FLOW_CI_CASES)/damage_$$name.tcl $(CI_CHECK_RUN) > $$log 2>&1; then \
-	    echo "flow-ci-test: $$name passed the checks"; exit 1; fi; \
-	  grep -q "CI CHECK FAIL: .*$$reason" $$log || { echo "flow-ci-test: $$name failed for another reason"; grep "CI CHECK" $$log; exit 1; }; \
+	  if grep -q "CI CHECK PASS" $$log; then echo "flow-ci-test: $$name passed the checks"; exit 1; fi; \
+	  grep -q "CI CHECK FAIL: .*$$reason" $$log || { echo "flow-ci-test: $$name failed for another reason"; grep "CI CHECK\|Error" $$log; exit 1; }; \
 	  echo "flow-ci-test: $$name fails as expected"; \
 	done
 
 # floorplan and scan targets on the placed database
-floorplan-check: $(cng_port_BUILD)/placed.odb
-	BLOCK=cng_port ODB=$< openroad -no_init -exit $(FLOW_PROJECT)/scripts/floorplan_check.tcl > $(cng_port_BUILD)/floorplan_check.log 2>&1; \
-	  status=$$?; grep -E "utilization|chain|FLOORPLAN" $(cng_port_BUILD)/floorplan_check.log; exit $$status
+floorplan-check: cng_port-floorplan-check
 
 FLOORPLAN_CASE := $(FLOW_PROJECT)/tests/cases/floorplan_check
 floorplan-check-test: $(cng_port_BUILD)/placed.odb

@@ -1,4 +1,6 @@
 read_db $::env(ODB)
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.05 $::env(PNG)
+set width [expr {min(2400, int([ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] * 10))}]
+save_image -width $width \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M7 false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+  $::env(PNG)

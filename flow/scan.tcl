@@ -166,13 +166,14 @@ proc scan_stitch {chains} {
       if {[$sink_term getNet] eq $previous} {
         $sink_term disconnect
       }
+      set position 0
       foreach inst $ordered {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {
           $si disconnect
         }
         $si connect $previous
-        set previous [connect_output $block $inst "scan_chain${chain}_[llength $ordered]"]
+        set previous [connect_output $block $inst "scan_chain${chain}_[incr position]"]
       }
       drive_sink $block $chain $previous $sink_term [lindex $ordered end]
       puts "scan: chain $chain on $clock, [llength $ordered] flops, from $source to $sink"
@@ -200,9 +201,9 @@ proc drive_sink {block chain net sink last} {
     $sink connect $net
     return
   }
-  set sink_net [odb::dbNet_create $block "scan_out_$chain"]
+  set sink_net [odb::dbNet_create $block "scan_chain${chain}_end"]
   $sink connect $sink_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_chain${chain}_buffer"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $sink_net
   $buffer setLocation {*}[$last getLocation]

@@ -72,6 +72,16 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 
+# Hardened blocks are instantiated without overrides, so the default values
+# that the frontend writes on each instance are dropped. The netlist reader of
+# the place and route tools takes no parameters.
+foreach name $::env(BLACKBOXES) {
+  set listing [tee -q -s result.string dump t:$name]
+  foreach {line param} [regexp -all -inline -line {^\s+parameter \\(\S+)} $listing] {
+    setparam -unset $param t:$name
+  }
+}
+
 tee -o $out/synth_check.txt check
 foreach lib $macro_libs {
   lappend lib_args -liberty $lib

@@ -17,7 +17,7 @@ proc um {value} {
 }
 
 # targets of the specification
-set utilization_target 54.0
+set utilization_targets {cng_port 54.0}
 set utilization_tolerance 2.0
 set layer_targets {cng_port M6 cng_top M7}
 set chain_clocks {
@@ -63,12 +63,15 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-puts [format "utilization %.1f%%, setting %.1f%%" $utilization [expr {100.0 * $target_utilization}]]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $utilization_tolerance $utilization_target]
-}
-if {abs(100.0 * $target_utilization - $utilization_target) > 1e-6} {
-  fail "the flow sizes the core for [expr {100.0 * $target_utilization}]%, not $utilization_target%"
+puts [format "utilization %.1f%%" $utilization]
+if {[dict exists $utilization_targets $block_name]} {
+  set utilization_target [dict get $utilization_targets $block_name]
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $utilization_tolerance $utilization_target]
+  }
+  if {abs(100.0 * $target_utilization - $utilization_target) > 1e-6} {
+    fail "the flow sizes the core for [expr {100.0 * $target_utilization}]%, not $utilization_target%"
+  }
 }
 
 # routing layers
@@ -117,7 +120,7 @@ if {$misplaced > 10} {
 }
 
 # macros: keep-outs, and the side their pins face
-if {$sram_halo <= 0} {
+if {[llength $macro_masters] && $sram_halo <= 0} {
   fail "no keep-out around the SRAMs"
 }
 set halo [ord::microns_to_dbu $sram_halo]
@@ -145,6 +148,7 @@ foreach inst [$block getInsts] {
       fail "$name has its pins to the $facing, not the $side"
     }
   }
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
   set x0 [expr {[$box xMin] - $halo}]
   set y0 [expr {[$box yMin] - $halo}]
   set x1 [expr {[$box xMax] + $halo}]

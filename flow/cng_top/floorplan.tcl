@@ -1,0 +1,101 @@
+# outline
+# The partitions span the die between the side channels. Ten equal channels,
+# one at each end and one between neighbours, take the height left over.
+set port_master [[ord::get_db] findMaster cng_port]
+set port_width [ord::dbu_to_microns [$port_master getWidth]]
+set port_height [ord::dbu_to_microns [$port_master getHeight]]
+set die_width [expr {ceil(($port_width + 2 * $side_channel) / $site_width) * $site_width}]
+set die_height [expr {ceil($aspect * $die_width / $row_height) * $row_height}]
+set gaps [expr {[llength $stack] + 1}]
+set channel [expr {($die_height - 8 * $port_height - $hub_height) / $gaps}]
+if {$channel > 12.0 || $channel < 2.0} {
+  error [format "channel of %.2f um between partitions" $channel]
+}
+puts [format "top: die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.2f um" \
+  $die_width $die_height $port_width $port_height $channel]
+
+# The rows stop one row short of the die edge, so the rails at the edge keep
+# their vias.
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $site_width $row_height [expr {$die_width - $site_width}] [expr {$die_height - $row_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Partitions 0, 2, 4 and 6 stand at R0 and face south. Their odd neighbours
+# are mirrored about the x axis, so each pair faces one channel.
+set port_x [expr {round((($die_width - $port_width) / 2) / $site_width) * $site_width}]
+set y [expr {$die_height - $channel}]
+set bands {}
+foreach item $stack {
+  if {$item eq "hub"} {
+    set y [expr {$y - $hub_height}]
+    dict set bands hub [list $y [expr {$y + $hub_height}]]
+  } else {
+    set y [expr {$y - $port_height}]
+    set index [string index $item end]
+    place_macro -macro_name $item -location [list $port_x $y] -orientation [expr {$index % 2 ? "MX" : "R0"}] -exact
+    [[ord::get_db_block] findInst $item] setPlacementStatus FIRM
+    dict set bands $item [list $y [expr {$y + $port_height}]]
+  }
+  set y [expr {$y - $channel}]
+}
+
+cut_rows
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# The top's own logic is the hub, fenced to its band and the channels on
+# either side. The few cells outside u_hub (strap ties) join it, since the
+# placer diverges on a region of two cells.
+lassign [dict get $bands hub] hub_bottom hub_top
+set block [ord::get_db_block]
+set region [odb::dbRegion_create $block hub]
+set dbu [$block getDbUnitsPerMicron]
+odb::dbBox_create $region 0 [expr {int(($hub_bottom - $channel) * $dbu)}] \
+  [expr {int($die_width * $dbu)}] [expr {int(($hub_top + $channel) * $dbu)}]
+set group [odb::dbGroup_create $region hub]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    $group addInst $inst
+  }
+}
+
+# power grid
+# Cell rows in the channels take M1 and M2 rails with M5 and M6 straps. M7
+# straps cross the partitions and land on their M6 supply pins, and M8 and M9
+# carry the supply from the bumps.
+define_core_grid core M9
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Default vias from M6 to M7 stand too close for the V6 spacing rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# Default vias from M8 to M9 break the V8 rules.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cng_port -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
+pdngen
+
+# pins by edge, each interface beside the level that uses it
+set groups {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  switch -regexp -matchvar match -- $name {
+    {^deq_[a-z]+_([0-7])} { dict lappend groups "left u_port[lindex $match 1]" $name }
+    {^fwd_[a-z]+_([0-7])} { dict lappend groups "right u_port[lindex $match 1]" $name }
+    {^(core|ring)_(clk|rst_n)$} { dict lappend groups "left hub" $name }
+    {^fb_} { dict lappend groups "right hub" $name }
+    default { dict lappend groups "top all" $name }
+  }
+}
+dict for {key names} $groups {
+  lassign $key side band
+  if {$band eq "all"} {
+    set_io_pin_constraint -pin_names $names -region $side:*
+  } else {
+    lassign [dict get $bands $band] low high
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $low $high]
+  }
+}

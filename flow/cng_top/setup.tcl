@@ -1,0 +1,24 @@
+set macro_masters {}
+set hard_blocks {cng_port}
+
+# routing, with M8 and M9 left to the power grid
+set min_layer M2
+set min_clock_layer M4
+set max_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# stack, north to south
+set stack {u_port0 u_port1 u_port2 u_port3 hub u_port4 u_port5 u_port6 u_port7}
+set aspect 1.8
+set side_channel 4.0
+set hub_height 30.0
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set sram_halo 0.0
+
+# placement and repair
+set allow_slvt 1
+set place_density 0.60
+set setup_margin 20
