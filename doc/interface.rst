@@ -265,7 +265,7 @@ Partition registers (stations 1 to 8)
 
 Addresses are word addresses. Unlisted addresses are refused. Bits that a
 register does not hold read as 0 and are ignored when written, and a range
-check looks only at the bits held. ``NUM_PROFILES`` is 16.
+check looks only at the bits held. ``NUM_PROFILES`` is 8.
 
 .. list-table::
    :header-rows: 1

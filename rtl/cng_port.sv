@@ -1,7 +1,7 @@
 module cng_port
   import cng_pkg::*;
 #(
-  parameter int NUM_PROFILES = 16
+  parameter int NUM_PROFILES = 8
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,

@@ -1,7 +1,7 @@
 module cng_port_regs
   import cng_pkg::*;
 #(
-  parameter int NUM_PROFILES = 16
+  parameter int NUM_PROFILES = 8
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst,

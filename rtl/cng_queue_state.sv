@@ -1,7 +1,7 @@
 module cng_queue_state
   import cng_pkg::*;
 #(
-  parameter int NUM_PROFILES = 16
+  parameter int NUM_PROFILES = 8
 ) (
   input  logic                        clk,
   input  logic                        rst,

@@ -3,7 +3,7 @@ package cng_model_pkg;
   import cng_pkg::*;
 
   localparam int LATENCY = 12;
-  localparam int NUM_PROFILES = 16;
+  localparam int NUM_PROFILES = 8;
   localparam int FORWARD_DEPTH = 3;
   localparam int DECIDE_DELAY = 9;
   localparam int PROFILE_STAGE = 3;

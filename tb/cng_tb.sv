@@ -1159,6 +1159,8 @@ module cng_tb;
       wait_ring(k);
       ring_reset(RING_RESET_MIN + k % 3);
       ring_await(request, 20, answer, answered);
+      // the ring drops packets up to its cycle 3 after the reset
+      wait_ring(4);
       note($sformatf("ring reset %0d ring cycles after a write to station %0d, %0s", k, station,
                      answered ? "answered before it" : "not answered"));
       if (answered && answer.ring_cycle > ring_assert_cycle + 3)
@@ -1746,7 +1748,7 @@ module cng_tb;
     wait (ring_tx.size() == 0);
     flood_end = ring_cycle;
     ring_await(request, 40, answer, answered);
-    if (!answered || answer.packet.status != STATUS_DONE || answer.packet.data != 32'h1007)
+    if (!answered || answer.packet.status != STATUS_DONE || answer.packet.data != 32'((cng_model_pkg::NUM_PROFILES << 8) | 7))
       fail("ring: the earlier request was not answered after the busy one");
     else begin
       check_response(request, answer.packet);
