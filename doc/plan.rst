@@ -395,3 +395,121 @@ round-robin arbiter moves one entry per cycle from the FIFOs into a
 2-entry output buffer while that buffer has room. It starts from the
 partition after the one last served. ``fb_ready`` reaches only that output
 buffer. Each entry that leaves a FIFO returns a credit to its partition.
+
+Port budgets
+------------
+
+The top's budgets are those of the requirements. Each partition's budgets
+follow from them, with the top's share of each path taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top budget
+     - Top's share
+     - Partition budget
+   * - ``deq_*`` port to S0
+     - 425 ps input delay, 488 ps left
+     - 40 ps: one buffer and the side channel
+     - 465 ps input delay
+   * - S11 to ``fwd_*`` port
+     - 375 ps output delay, 538 ps left
+     - 40 ps: one buffer and the side channel
+     - 415 ps output delay
+   * - ``fb_*`` between partition and hub, ``fb_credit``, ``tod_ns``,
+       ``core_rst``, ``port_index``
+     - one cycle, hub register to partition register
+     - up to three partition heights on M7 with repeaters
+     - 550 ps input or output delay at the face edge
+   * - hub merge to ``fb_*`` port, ``fb_ready`` to the output buffer
+     - 470 ps, 443 ps left
+     - all
+     -
+   * - ring chain and ``ring_rst``
+     - 5 ns each way at the north edge
+     - the hub's register at each end
+     - 5 ns input or output delay on ``ring_clk``
+   * - scan in ``shift``
+     - 2.5 ns each way
+     - the hub's segment
+     - 2.5 ns
+
+Every partition path into or out of a port starts or ends at a register next
+to its pin, so the partition keeps about 400 ps of its cycle for the wire
+from the pin to the register.
+
+Floorplan
+---------
+
+The die is a rectangle 1.8 times as tall as wide. The eight partitions are
+stacked from north to south and span the width between two side channels of
+4 um, which hold the top's port buffers. The hub band lies across the full
+width between partitions 3 and 4. Partitions 0, 2, 4 and 6 stand at R0 with
+their face edge south, and 1, 3, 5 and 7 are mirrored about the x axis, so
+each pair shares the channel between its face edges. The channels between
+pairs hold repeaters and the middle nodes of the clock tree. Descriptors
+enter on the west edge beside their partition, annotated descriptors and
+feedback leave on the east edge, and the ring and scan ports are on the north
+edge.
+
+The partition is sized from its synthesized cell area at 54% utilization.
+The width follows from the top's width less the side channels, and the height
+from the area. With 8 profiles the cells take 4,372 um2 and the three SRAMs
+843 um2, which gives a core of 229.7 x 42.1 um and a partition of
+231.8 x 44.3 um. The SRAMs (8.36 x 33.6 um) stand flush with the back edge
+and leave a strip of about 8.5 um along the face edge for the face-edge
+registers. ``qstate`` (mirrored, pins east) and ``peak`` (pins west) face
+each other across the queue-state update, at about a quarter of the width,
+and ``notify`` stands at about 60% with its pins toward the pacing logic.
+The SRAMs block M1 to M4, so the descriptor bus passes over them on M6.
+Partitions route on M1 to M6.
+
+The hub is sized from its flops (about 8,100 before scan, 3,450 um2 of
+cells) at about 50% in a band of 30 um across the width. The die height is
+then eight partitions, the hub and ten equal channels (one at each end and
+one between neighbours), so a die of 239.9 x 432.0 um has channels of
+4.8 um, under the 12 um limit. The top routes on M1 to M7 and crosses the
+partitions on M7 only.
+
+Clocks and power
+----------------
+
+Each partition's clock pins are at the centre of its face edge, and its own
+tree is built from there. The top's ``core_clk`` tree runs from the west
+edge to the centre of the hub, then as a balanced one-dimensional H-tree on
+M7 with nodes in the hub, in the channels between pairs and in the pair
+channels, so every partition clock pin is at the same depth and wire length.
+The hub's flops are balanced to the partitions' insertion delay.
+``ring_clk`` follows the same route with its own buffers. Flops and the
+clock tree are LVT.
+
+The partition grid has M1 and M2 rails with M5 and M6 straps, and its supply
+pins are its M6 straps. The top has M7 straps that land on those pins and M8
+and M9 straps fed from the bump sites. The static drop limit of 2.5% per rail
+is split as 0.5% inside the partition and 2.0% at the top, since the two add,
+and each SRAM is taken at 3 mW.
+
+Test
+----
+
+Every flop but the two of each reset synchronizer is a scan flop, and chains
+never mix clocks. Each partition has chains 0 to 2 on ``core_clk`` and chain
+3 on ``ring_clk``, stitched by location, and the top's chain k runs through
+the hub's segment and then partition 0 to 7's chain k. No chain ends on a
+synchronizer's first stage. Clock gates are ICG cells whose test enable is
+``scan_en``. The profile banks, the queue map, the FIFO entries and the
+pipeline's data registers are gated.
+
+Kit update
+----------
+
+After sign-off the kit update removes every AOI and OAI cell with six or more
+inputs and the smallest-drive SLVT buffer, found from Liberty, and raises the
+unit capacitance of M2 to M6 by 8% in the flow's RC settings and in the
+extraction rules that sign-off reads. It is applied by script from the
+installed kit at build time and taken as an ECO on the signed databases. The
+ECO keeps the partition outline, pins, SRAM placement and latency, replaces
+every banned instance and then repairs timing and electrical misses at the
+new capacitance. The signed design keeps setup margin at SS and free area
+near the critical logic for it.
