@@ -1,45 +1,83 @@
 #!/usr/bin/env bash
-# the landing suite: each step runs, and the summary counts them
+# the landing suite: three groups of steps run side by side, and the summary
+# counts every step
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
-failed_steps=()
+threads=${THREADS:-8}
 
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ok    $name ($((SECONDS - start)) s)"
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    echo "ok    $name ($((SECONDS - start)) s)" >"build/ci/$name.result"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/      /'
+    echo "FAIL  $name ($((SECONDS - start)) s)" >"build/ci/$name.result"
+    return 1
   fi
 }
 
-verdict() {
-  # a signoff run passes here when its last line is PASS, OPEN or PARTIAL
-  local log=$1
-  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+# a signoff run passes here when it ends in PASS, OPEN or PARTIAL
+signoff_run() {
+  local log
+  log=$(mktemp)
+  signoff run "$@" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  local last
+  last=$(tail -n 1 "$log")
+  rm -f "$log"
+  [ "$status" -eq 0 ] && [[ $last =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 }
 
-signoff_step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.signoff
-  signoff run "$@" >"$log" 2>&1
-  local status=$?
-  cat "$log"
-  [ $status -eq 0 ] && verdict "$log"
+# a proof that must fail on a counter that saturates
+formal_bad_case() {
+  local dir=build/ci/formal_bad
+  mkdir -p "$dir/rtl"
+  sed 's/value_q <= value_q + 48.d1;/value_q <= \&value_q ? value_q : value_q + 48'"'"'d1;/' rtl/cng_stat_counter.sv >"$dir/rtl/cng_stat_counter.sv"
+  ! cmp -s rtl/cng_stat_counter.sv "$dir/rtl/cng_stat_counter.sv" || { echo "the bad case was not planted"; return 1; }
+  sed "s|rtl/cng_stat_counter.sv|$dir/rtl/cng_stat_counter.sv|" formal/stat_counter.sby >"$dir/stat_counter.sby"
+  sby -f -d "$dir/run" "$dir/stat_counter.sby" | tee "$dir/sby.log"
+  grep -q 'DONE (FAIL' "$dir/sby.log"
 }
 
-source scripts/ci_steps.sh
+function_group() {
+  step lock signoff lock
+  step port_function signoff_run signoff/cng_port.toml --only lock,design,bench,mutants --out build/ci/port_function -j 3
+  step top_function signoff_run signoff/cng_top.toml --only lock,design,bench,mutants --out build/ci/top_function -j 3
+}
 
+flow_group() {
+  step port_flow_ci make flow-ci THREADS=4
+  step port_flow_ci_bad_cases make flow-ci-test THREADS=4
+  step port_early signoff_run signoff/cng_port.toml --early build/cng_port/gplace.odb --out build/ci/port_early -j 2
+  step top_synth make cng_top-synth THREADS=4
+  step top_early signoff_run signoff/cng_top.toml --early build/cng_top/synth.v --out build/ci/top_early -j 2
+  step port_place make cng_port-place THREADS=4
+  step floorplan_check make floorplan-check THREADS=4
+  step floorplan_check_bad_case make floorplan-check-test THREADS=4
+}
+
+formal_group() {
+  step formal make formal
+  step formal_bad_case formal_bad_case
+}
+
+function_group &
+flow_group &
+formal_group &
+wait
+
+cat build/ci/*.result
+passed=$(grep -c '^ok' build/ci/*.result | awk -F: '{s += $2} END {print s}')
+failed=$(grep -c '^FAIL' build/ci/*.result | awk -F: '{s += $2} END {print s}')
+for result in build/ci/*.result; do
+  if grep -q '^FAIL' "$result"; then
+    name=$(basename "$result" .result)
+    echo "--- last lines of build/ci/$name.log"
+    tail -n 20 "build/ci/$name.log"
+  fi
+done
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]
