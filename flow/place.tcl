@@ -12,10 +12,10 @@ report_stage gplace_reread
 
 # electrical repair, then timing at the slow corner with both corners loaded
 repair_design
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 
 estimate_parasitics -placement

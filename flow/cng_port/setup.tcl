@@ -38,3 +38,4 @@ set sram_places {
 set allow_slvt 1
 set place_density 0.62
 set setup_margin 20
+set legalize_displacement 27

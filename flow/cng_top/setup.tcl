@@ -22,3 +22,6 @@ set sram_halo 0.0
 set allow_slvt 1
 set place_density 0.60
 set setup_margin 20
+# Repair buffers on nets that cross the partitions land over them and must
+# travel to a channel outside the hub fence.
+set legalize_displacement 120
