@@ -35,7 +35,7 @@ if {$mode eq "func"} {
     lappend failures "$mode: check_setup finds unconstrained or unclocked logic"
   }
 } else {
-  puts "$mode: endpoints not checked here, gated registers are unclocked in OpenSTA"
+  puts "endpoints not checked here, gated registers are unclocked in OpenSTA"
 }
 
 # macros

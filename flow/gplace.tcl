@@ -12,9 +12,11 @@ set_wire_parasitics
 # the io placer put each face-edge pin, scan ports too, next to its logic.
 global_placement -skip_io -density $place_density
 source $flow_dir/$block_name/scan.tcl
-global_connect
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
 global_placement -timing_driven -routability_driven -density $place_density
+
+# buffers from scan and timing-driven placement get their supplies
+global_connect
 
 estimate_parasitics -placement
 report_stage gplace

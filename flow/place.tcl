@@ -13,10 +13,16 @@ report_stage gplace_reread
 # electrical repair, then timing at the slow corner with both corners loaded
 repair_design
 detailed_placement -max_displacement $legalize_displacement
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-detailed_placement -max_displacement $legalize_displacement
+
+# Legalizing a repaired netlist can move a cell far where the rows are full,
+# so a second round repairs what the first legalization broke.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  detailed_placement -max_displacement $legalize_displacement
+}
 check_placement -verbose
+global_connect
 
 estimate_parasitics -placement
 report_stage placed

@@ -20,7 +20,7 @@ set sram_halo 0.0
 
 # placement and repair
 set allow_slvt 1
-set place_density 0.60
+set place_density 0.80
 set setup_margin 20
 # Repair buffers on nets that cross the partitions land over them and must
 # travel to a channel outside the hub fence.
