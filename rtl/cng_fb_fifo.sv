@@ -8,17 +8,26 @@ module cng_fb_fifo
   input  feedback_t push_data,
   input  logic      pop,
   output feedback_t head,
-  output logic      filled_next
+  output logic      head_valid_next
 );
 
-  localparam int DEPTH = CREDITS;
+  // The head register counts toward the partition's credits, so the storage
+  // behind it holds one entry less.
+  localparam int DEPTH = CREDITS - 1;
   localparam int WIDTH = $bits(feedback_t);
+  localparam int LANES = 3;
+  localparam int LANE_WIDTH = WIDTH / LANES;
 
   logic [DEPTH-1:0]            write_slot_q;
-  logic [DEPTH-1:0]            read_slot_q;
-  logic [3:0]                  count_q;
+  logic [LANES-1:0][DEPTH-1:0] read_slot_q;
+  logic [2:0]                  count_q;
+  logic                        stored;
+  logic                        load;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [WIDTH-1:0]            head_bits;
+  logic [WIDTH-1:0]            read_bits;
+  logic                        head_clk;
+  logic                        head_valid_q;
+  feedback_t                   head_q;
 
   // storage, one gated clock per entry
   for (genvar slot = 0; slot < DEPTH; slot++) begin : gen_entry
@@ -39,42 +48,71 @@ module cng_fb_fifo
     assign entry[slot] = entry_q;
   end
 
+  // The head loads from the storage whenever it is empty or leaving.
+  assign stored = count_q != 3'd0;
+  assign load = stored & (~head_valid_q | pop);
+
   // pointers and fill level
+  // Each lane of the read slot drives a third of the read mux and rotates on
+  // its own value, so synthesis keeps the copies apart.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_slot_q <= {{(DEPTH - 1){1'b0}}, 1'b1};
-      read_slot_q <= {{(DEPTH - 1){1'b0}}, 1'b1};
+      read_slot_q <= {LANES{{(DEPTH - 1){1'b0}}, 1'b1}};
       count_q <= '0;
     end else begin
       if (push) begin
         write_slot_q <= {write_slot_q[DEPTH-2:0], write_slot_q[DEPTH-1]};
       end
-      if (pop) begin
-        read_slot_q <= {read_slot_q[DEPTH-2:0], read_slot_q[DEPTH-1]};
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (load) begin
+          read_slot_q[lane] <= {read_slot_q[lane][DEPTH-2:0], read_slot_q[lane][DEPTH-1]};
+        end
       end
-      count_q <= count_q + {3'b000, push} - {3'b000, pop};
+      count_q <= count_q + {2'b00, push} - {2'b00, load};
     end
   end
 
-  // read select
+  // read mux, by lane
   always_comb begin
-    head_bits = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      head_bits = head_bits | (entry[slot] & {WIDTH{read_slot_q[slot]}});
+    read_bits = '0;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        read_bits[bit_index] = read_bits[bit_index]
+                             | (entry[slot][bit_index] & read_slot_q[bit_index / LANE_WIDTH][slot]);
+      end
     end
   end
 
-  assign head = head_bits;
+  // head register
+  cng_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-  // The arbiter registers its grant a cycle ahead and needs the fill level
-  // after this cycle's push and pop.
-  assign filled_next = push | (count_q > 4'd1) | ((count_q != 4'd0) & ~pop);
+  always_ff @(posedge head_clk) begin
+    head_q <= read_bits;
+  end
+
+  assign head_valid_next = stored | (head_valid_q & ~pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= head_valid_next;
+    end
+  end
+
+  assign head = head_q;
 
   // credits keep pushes within the depth
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push && count_q == 4'(DEPTH)));
-      assert (!(pop && count_q == 4'd0));
+      assert (!(push && count_q == 3'(DEPTH)));
+      assert (!(pop && !head_valid_q));
     end
   end
 

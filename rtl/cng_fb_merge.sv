@@ -14,28 +14,30 @@ module cng_fb_merge
 );
 
   localparam int WIDTH = $bits(feedback_t);
+  localparam int LANES = 3;
+  localparam int LANE_WIDTH = WIDTH / LANES;
 
-  logic      [PARTITIONS-1:0] in_valid_q;
-  feedback_t [PARTITIONS-1:0] in_desc_q;
-  feedback_t [PARTITIONS-1:0] head;
-  logic      [PARTITIONS-1:0] filled_next;
-  logic      [PARTITIONS-1:0] pop;
-  logic      [PARTITIONS-1:0] credit_q;
-  logic      [PARTITIONS-1:0] grant_q;
-  logic      [PARTITIONS-1:0] after_last_q;
-  logic      [PARTITIONS-1:0] after_last;
-  logic      [PARTITIONS-1:0] after_grant;
-  logic      [PARTITIONS-1:0] ahead;
-  logic      [PARTITIONS-1:0] grant_next;
-  logic                       move;
-  logic      [WIDTH-1:0]      moved;
-  logic      [1:0][WIDTH-1:0] out_entry;
-  logic                       out_write_slot_q;
-  logic                       out_read_slot_q;
-  logic                       out_valid_q;
-  logic                       out_full_q;
-  logic                       out_taken;
-  logic                       transfer_q;
+  logic      [PARTITIONS-1:0]            in_valid_q;
+  feedback_t [PARTITIONS-1:0]            in_desc_q;
+  feedback_t [PARTITIONS-1:0]            head;
+  logic      [PARTITIONS-1:0]            head_valid_next;
+  logic      [PARTITIONS-1:0]            pop;
+  logic      [PARTITIONS-1:0]            credit_q;
+  logic      [LANES-1:0][PARTITIONS-1:0] grant_q;
+  logic      [PARTITIONS-1:0]            after_last_q;
+  logic      [LANES-1:0][PARTITIONS-1:0] after_last;
+  logic      [LANES-1:0][PARTITIONS-1:0] ahead;
+  logic      [LANES-1:0][PARTITIONS-1:0] grant_next;
+  logic      [PARTITIONS-1:0]            first_waiting;
+  logic                                  move;
+  logic      [WIDTH-1:0]                 moved;
+  logic      [1:0][WIDTH-1:0]            out_entry;
+  logic                                  out_write_slot_q;
+  logic                                  out_read_slot_q;
+  logic                                  out_valid_q;
+  logic                                  out_full_q;
+  logic                                  out_taken;
+  logic                                  transfer_q;
 
   function automatic logic [PARTITIONS-1:0] first_set(input logic [PARTITIONS-1:0] request);
     logic [PARTITIONS-1:0] taken;
@@ -47,6 +49,15 @@ module cng_fb_merge
       below = below | request[index];
     end
     return taken;
+  endfunction
+
+  function automatic logic [PARTITIONS-1:0] above(input logic [PARTITIONS-1:0] grant);
+    logic [PARTITIONS-1:0] result;
+    result = '0;
+    for (int index = 1; index < PARTITIONS; index++) begin
+      result[index] = result[index-1] | grant[index-1];
+    end
+    return result;
   endfunction
 
   // partition inputs
@@ -62,36 +73,37 @@ module cng_fb_merge
     in_desc_q <= port_fb_desc;
   end
 
-  // FIFOs
+  // FIFOs with registered heads
   for (genvar port = 0; port < PARTITIONS; port++) begin : gen_port
     cng_fb_fifo u_fifo (
-      .clk         (clk),
-      .rst         (rst),
-      .scan_en     (scan_en),
-      .push        (in_valid_q[port]),
-      .push_data   (in_desc_q[port]),
-      .pop         (pop[port]),
-      .head        (head[port]),
-      .filled_next (filled_next[port])
+      .clk             (clk),
+      .rst             (rst),
+      .scan_en         (scan_en),
+      .push            (in_valid_q[port]),
+      .push_data       (in_desc_q[port]),
+      .pop             (pop[port]),
+      .head            (head[port]),
+      .head_valid_next (head_valid_next[port])
     );
   end
 
-  // The grant for the next cycle is registered, from the fill levels and
-  // the last served partition as they stand after this cycle. An entry then
-  // moves in every cycle in which the output buffer has room.
-  assign move = (grant_q != '0) & ~out_full_q;
-  assign pop = grant_q & {PARTITIONS{~out_full_q}};
+  // The grant for the next cycle is registered, from the heads and the last
+  // served partition as they stand after this cycle. An entry then moves in
+  // every cycle in which the output buffer has room.
+  assign move = (grant_q[0] != '0) & ~out_full_q;
+  assign pop = grant_q[0] & {PARTITIONS{~out_full_q}};
+  assign first_waiting = first_set(head_valid_next);
 
+  // Each copy of the grant selects a third of the bits, and copy 0 also
+  // serves the control. Every copy finds the last served partition from its
+  // own value, so synthesis keeps the copies apart.
   always_comb begin
-    after_grant = '0;
-    for (int index = 1; index < PARTITIONS; index++) begin
-      after_grant[index] = after_grant[index-1] | grant_q[index-1];
+    for (int lane = 0; lane < LANES; lane++) begin
+      after_last[lane] = move ? above(grant_q[lane]) : after_last_q;
+      ahead[lane] = head_valid_next & after_last[lane];
+      grant_next[lane] = (ahead[lane] != '0) ? first_set(ahead[lane]) : first_waiting;
     end
   end
-
-  assign after_last = move ? after_grant : after_last_q;
-  assign ahead = filled_next & after_last;
-  assign grant_next = (ahead != '0) ? first_set(ahead) : first_set(filled_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,15 +112,18 @@ module cng_fb_merge
       credit_q <= '0;
     end else begin
       grant_q <= grant_next;
-      after_last_q <= after_last;
+      after_last_q <= after_last[0];
       credit_q <= pop;
     end
   end
 
   always_comb begin
     moved = '0;
-    for (int port = 0; port < PARTITIONS; port++) begin
-      moved = moved | (head[port] & {WIDTH{grant_q[port]}});
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      for (int port = 0; port < PARTITIONS; port++) begin
+        moved[bit_index] = moved[bit_index]
+                         | (head[port][bit_index] & grant_q[bit_index / LANE_WIDTH][port]);
+      end
     end
   end
 
