@@ -15,6 +15,8 @@ module cng_tb;
   localparam int RING_TIMEOUT = 150;
   localparam int FRAME_BITS = (75 + 20) * 8;
   localparam int DETAIL_LIMIT = 30;
+  localparam int SLOW_CORE_PS = 100000;
+  localparam int STRETCHED_CORE_PS = 30000;
 
   string test_name;
   longint unsigned seed;
@@ -34,17 +36,17 @@ module cng_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   real core_period_ns = 0.941176;
+  int  core_period_ps = 941;
 
   initial begin
-    int period_ps;
     real high_ns;
     real low_ns;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.941176;
-    period_ps = int'(core_period_ns * 1000.0);
-    high_ns = real'(period_ps / 2) / 1000.0;
-    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    core_period_ps = int'(core_period_ns * 1000.0);
     forever begin
+      high_ns = real'(core_period_ps / 2) / 1000.0;
+      low_ns = real'(core_period_ps - core_period_ps / 2) / 1000.0;
       #(low_ns) core_clk = 1'b1;
       #(high_ns) core_clk = 1'b0;
     end
@@ -896,6 +898,20 @@ module cng_tb;
     return value;
   endfunction
 
+  function automatic scripted_t scripted(logic [6:0] queue, int depth, int sojourn_ns);
+    scripted_t entry;
+    entry.valid = 1'b1;
+    entry.desc = '0;
+    entry.desc.queue = queue;
+    entry.desc.flow_hash = 16'(random.word());
+    entry.desc.length = 14'(random.range(64, 1500));
+    entry.desc.depth = 16'(depth);
+    entry.desc.ecn = 2'(random.below(4));
+    entry.desc.handle = 25'(random.word());
+    entry.sojourn_ns = sojourn_ns;
+    return entry;
+  endfunction
+
   function automatic profile_t marking_profile(int depth_threshold, int depth_shift, int max_level, int pace);
     return make_profile(.depth_threshold(depth_threshold), .depth_shift(depth_shift), .max_level(max_level), .pace(pace));
   endfunction
@@ -1550,6 +1566,7 @@ module cng_tb;
     power_on();
     for (int p = 0; p < 2; p++)
       write_profile(p, 0, marking_profile(0, 3, 255, 16'hFFFF));
+    reg_write(1, 12'h003, 32'h12);
 
     // two partitions, the same traffic, the same levels
     traffic[0].clear();
@@ -1583,6 +1600,14 @@ module cng_tb;
     wait_cycles(200);
     traffic_on[0] = 1'b0;
     mirror_of[1] = -1;
+
+    // the monitor keeps queue 0x12's row while other queues pass
+    for (int i = 0; i < 24; i++)
+      script[0].push_back(scripted(7'((i % 4 == 0) ? 8'h64 : 8'h13 + i), 100 + 40 * i, random.range(0, 3000)));
+    wait (script[0].size() == 0);
+    wait_cycles(LATENCY + 4);
+    reg_check(1, 12'h004);
+    reg_check(1, 12'h005);
 
     // window closes and the captured peak row
     reg_write(4, 12'h001, 32'd8);
@@ -1755,6 +1780,93 @@ module cng_tb;
       if (answer.ring_cycle != flood_end + 2)
         fail($sformatf("ring: response waited until ring cycle %0d, the first free one was %0d", answer.ring_cycle, flood_end + 2));
     end
+
+    // Back-to-back accesses to partition 0. The node's wait for ack to fall
+    // shows at the ports only when the core clock is so slow that ack is
+    // still high when the next request comes round the chain. The register
+    // checks that follow run on a stretched core clock, which costs the
+    // simulation fewer clock edges per access.
+    access_sequence(1);
+    set_core_period(SLOW_CORE_PS);
+    access_sequence(1);
+    set_core_period(STRETCHED_CORE_PS);
+    check_profile_registers(0);
+    write_queue_map(0);
+    set_core_period(int'(core_period_ns * 1000.0));
+    for (int q = 0; q < 128; q++) begin
+      script[0].push_back(scripted(7'(q), random.range(16'h4000, 16'hFFFF), random.range(0, 20000)));
+      script[0].push_back(scripted(7'(127 - q), random.range(0, 16'h4000), random.range(0, 20000)));
+    end
+    drain();
+
+    // a later write must leave queue 127, the last one written, alone
+    set_core_period(STRETCHED_CORE_PS);
+    reg_write(1, 12'h120, 32'd0);
+    reg_check(1, 12'h120);
+    reg_check(1, 12'h17F);
+    reg_check(1, 12'h022);
+  endtask
+
+  task automatic set_core_period(int period_ps);
+    @(posedge core_clk);
+    core_period_ps = period_ps;
+    wait_cycles(4);
+  endtask
+
+  // writes and reads that alternate in status and data
+  task automatic access_sequence(int station);
+    reg_write(station, 12'h002, random.word());
+    reg_check(station, 12'h002);
+    reg_write(station, 12'h001, 32'd13);
+    reg_check(station, 12'h001);
+    reg_write(station, 12'h015, random.word());
+    reg_check(station, 12'h015);
+    reg_check(station, 12'h000);
+  endtask
+
+  // every word differs between profiles, and a deep queue reads max_level
+  function automatic profile_t distinct_profile(int index);
+    profile_t value;
+    value = profile_t'(86'({random.word(), random.word(), random.word()}));
+    value.depth_threshold = 16'(37 * index + 5);
+    value.depth_shift = 4'(index % 4);
+    value.max_level = 8'(30 * index + 17);
+    return value;
+  endfunction
+
+  task automatic check_profile_words(int p, int index);
+    for (int word = 0; word < 3; word++)
+      reg_check(p + 1, 12'h200 + 12'(4 * index + word));
+  endtask
+
+  task automatic check_profile_registers(int p);
+    profile_t value;
+    for (int index = 0; index < NUM_PROFILES; index++)
+      write_profile(p, index, distinct_profile(index));
+    for (int index = 0; index < NUM_PROFILES; index++)
+      check_profile_words(p, index);
+
+    // words 0 and 1 only stage, also when written through another profile
+    value = distinct_profile(6);
+    reg_write(p + 1, 12'h218, profile_word(value, 0));
+    check_profile_words(p, 6);
+    reg_write(p + 1, 12'h20D, profile_word(value, 1));
+    check_profile_words(p, 6);
+    reg_check(p + 1, 12'h20D);
+    reg_write(p + 1, 12'h21A, profile_word(value, 2));
+    check_profile_words(p, 6);
+    for (int index = 0; index < NUM_PROFILES; index++)
+      if (index != 6)
+        reg_check(p + 1, 12'h200 + 12'(4 * index + index % 3));
+  endtask
+
+  // Every entry moves off profile 0 and only queue 127, written last, takes
+  // profile 7, so a write that misses its entry or also lands in another shows.
+  task automatic write_queue_map(int p);
+    for (int q = 0; q < 128; q++)
+      reg_write(p + 1, 12'h100 + 12'(q), (q == 127) ? 32'd7 : 32'(1 + (5 * q + q / 6) % 6));
+    for (int i = 0; i < 16; i++)
+      reg_check(p + 1, 12'h100 + 12'(8 * i + i % 8));
   endtask
 
   task automatic finish_bench();
