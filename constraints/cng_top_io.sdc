@@ -22,6 +22,12 @@ set_input_delay {*}$core_side -min 0 [get_ports fb_ready]
 set_output_delay {*}$core_side -max 470 [get_ports {fb_valid fb_desc[*]}]
 set_output_delay {*}$core_side -min 0 [get_ports {fb_valid fb_desc[*]}]
 
+# Each partition ties the type field of its feedback (fb_desc[3:0], 0x1) to
+# constants, so its timing view has no arc there and the hub's FIFO entries
+# for it are held at that value.
+set_case_analysis 1 [get_pins {u_port*/fb_desc[0]}]
+set_case_analysis 0 [get_pins {u_port*/fb_desc[1] u_port*/fb_desc[2] u_port*/fb_desc[3]}]
+
 # ring_clk, north edge
 set_input_delay {*}$ring_side -max 5000 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring_side -min 0 [get_ports {ring_in_valid ring_in_data[*]}]

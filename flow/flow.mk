@@ -68,6 +68,17 @@ $$($(1)_BUILD)/placed.odb: $$($(1)_BUILD)/gplace.odb $$($(1)_BUILD)/placed.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/place.tcl > $$($(1)_BUILD)/place.log 2>&1 || { tail -20 $$($(1)_BUILD)/place.log; exit 1; }
 	ODB=$$($(1)_BUILD)/placed.odb PNG=$$($(1)_BUILD)/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $$(FLOW)/image.tcl > $$($(1)_BUILD)/image.log 2>&1
 
+$(1)-ci-check: $$($(1)_BUILD)/gplace.odb
+	@for mode in func shift; do \
+	  MODE=$$$$mode $$($(1)_ENV) ODB=$$< $$(OPENROAD_RUN) $$(FLOW)/ci_check.tcl > $$($(1)_BUILD)/ci_check.$$$$mode.log 2>&1 & \
+	done; \
+	wait; \
+	for mode in func shift; do \
+	  log=$$($(1)_BUILD)/ci_check.$$$$mode.log; \
+	  grep -q "CI CHECK PASS" $$$$log || { grep -A20 "constraints begin" $$$$log | grep -v STA-1; grep "CI CHECK\|Error" $$$$log; exit 1; }; \
+	  grep -h "CI CHECK\|not checked" $$$$log | sed "s/^/$(1) $$$$mode: /"; \
+	done
+
 $(1)-floorplan-check: $$($(1)_BUILD)/placed.odb
 	BLOCK=$(1) ODB=$$< openroad -no_init -exit $$(FLOW_PROJECT)/scripts/floorplan_check.tcl > $$($(1)_BUILD)/floorplan_check.log 2>&1; \
 	  status=$$$$?; grep -E "utilization|chain|FLOORPLAN" $$($(1)_BUILD)/floorplan_check.log; exit $$$$status
@@ -76,7 +87,7 @@ $(1)-synth: $$($(1)_BUILD)/synth.v
 $(1)-floorplan: $$($(1)_BUILD)/floorplan.odb
 $(1)-gplace: $$($(1)_BUILD)/gplace.odb
 $(1)-place: $$($(1)_BUILD)/placed.odb
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-floorplan-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-ci-check $(1)-floorplan-check
 endef
 
 $(eval $(call block_rules,cng_port))
@@ -101,19 +112,10 @@ flow-always:
 
 # CI: the partition through global placement, held to its constraints, macros
 # and supplies in both modes
+flow-ci: cng_port-ci-check
+
 CI_CHECK_RUN = PROJECT=$(FLOW_PROJECT) BLOCK=cng_port BUILD=$(cng_port_BUILD) ODB=$(cng_port_BUILD)/gplace.odb \
   $(OPENROAD_RUN) $(FLOW)/ci_check.tcl
-
-flow-ci: $(cng_port_BUILD)/gplace.odb
-	@for mode in func shift; do \
-	  MODE=$$mode $(CI_CHECK_RUN) > $(cng_port_BUILD)/ci_check.$$mode.log 2>&1 & \
-	done; \
-	wait; \
-	for mode in func shift; do \
-	  log=$(cng_port_BUILD)/ci_check.$$mode.log; \
-	  grep -q "CI CHECK PASS" $$log || { grep -A20 "constraints begin" $$log | grep -v STA-1; grep "CI CHECK" $$log; exit 1; }; \
-	  grep -h "CI CHECK\|not checked" $$log | sed "s/^/$$mode: /"; \
-	done
 
 # Each bad case must fail, for the reason it was built for.
 FLOW_CI_CASES := unmatched:"the constraints warn" unconstrained:"finds unconstrained" macro:"overlaps" supply:"supply pins unconnected"

@@ -20,6 +20,7 @@ proc um {value} {
 set utilization_targets {cng_port 54.0}
 set utilization_tolerance 2.0
 set layer_targets {cng_port M6 cng_top M7}
+set supply_layer_targets {cng_port M6 cng_top M9}
 set chain_clocks {
   cng_port {0 core_clk 1 core_clk 2 core_clk 3 ring_clk}
   cng_top {0 core_clk 1 core_clk 2 core_clk 3 ring_clk}
@@ -79,13 +80,17 @@ set layer_target [dict get $layer_targets $block_name]
 if {$max_layer ne $layer_target} {
   fail "the flow routes up to $max_layer, not $layer_target"
 }
-set top_routing [[[ord::get_db_tech] findLayer $layer_target] getRoutingLevel]
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer $layer_target] getRoutingLevel]
+set top_supply [[$tech findLayer [dict get $supply_layer_targets $block_name]] getRoutingLevel]
 foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $top_supply : $top_signal}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {[$layer getRoutingLevel] > $top_routing} {
-        fail "pin [$bterm getName] is on [$layer getName], above $layer_target"
+      if {[$layer getRoutingLevel] > $limit} {
+        fail "pin [$bterm getName] is on [$layer getName], above its top layer"
+        break
       }
     }
   }
