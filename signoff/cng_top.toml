@@ -66,9 +66,9 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "cng_port"
-lef = "build/cng_top/views/cng_port.lef"
+lef = "build/cng_port/views/cng_port.lef"
 gds = "build/cng_port/final.gds"
-lib = { slow = "build/cng_top/views/cng_port_slow.lib", fast = "build/cng_top/views/cng_port_fast.lib", typical = "build/cng_top/views/cng_port_typical.lib" }
+lib = { slow = "build/cng_port/views/cng_port.slow.lib", fast = "build/cng_port/views/cng_port.fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
