@@ -64,6 +64,60 @@ proc define_core_grid {grid pin_layer} {
   add_pdn_connect -grid $grid -layers {M5 M6}
 }
 
+# Cells that repair or timing-driven placement add join no group, and the
+# legalizer keeps every other cell out of a fence. Each such cell whose
+# nearest row lies in a fence joins that fence's group, so it is not pushed
+# across a partition to the next free channel.
+proc adopt_fenced_cells {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set box [lindex [$region getBoundaries] 0]
+    set spans {}
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox yMin] < [$box yMin] || [$rbox yMin] >= [$box yMax]} {
+        dict lappend spans [$rbox yMin] [$rbox xMin] [$rbox xMax]
+      }
+    }
+    set heights [lsort -integer [dict keys $spans]]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      lassign [$inst getLocation] x y
+      set to_fence [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+      if {$to_fence > 0 && [outside_row_within $spans $heights $x $y $to_fence]} continue
+      $group addInst $inst
+      incr count
+    }
+    puts "fence [$group getName]: $count cells joined"
+  }
+}
+
+# whether a row outside the fence that spans x lies closer than reach to y
+proc outside_row_within {spans heights x y reach} {
+  set index [lsearch -sorted -integer -bisect $heights $y]
+  for {set step 0} {$step < [llength $heights]} {incr step} {
+    set found 0
+    foreach candidate [list [expr {$index - $step}] [expr {$index + 1 + $step}]] {
+      if {$candidate < 0 || $candidate >= [llength $heights]} continue
+      set height [lindex $heights $candidate]
+      if {abs($height - $y) >= $reach} continue
+      incr found
+      foreach {low high} [dict get $spans $height] {
+        if {$x >= $low && $x < $high} {
+          return 1
+        }
+      }
+    }
+    if {!$found && $step > 0} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc set_wire_parasitics {} {
   source $::platform/setRC.tcl
   set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer

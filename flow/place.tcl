@@ -12,6 +12,7 @@ report_stage gplace_reread
 
 # electrical repair, then timing at the slow corner with both corners loaded
 repair_design
+adopt_fenced_cells
 detailed_placement -max_displacement $legalize_displacement
 
 # Legalizing a repaired netlist can move a cell far where the rows are full,
@@ -19,6 +20,7 @@ detailed_placement -max_displacement $legalize_displacement
 foreach round {1 2} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  adopt_fenced_cells
   detailed_placement -max_displacement $legalize_displacement
 }
 check_placement -verbose
