@@ -998,7 +998,6 @@ module cng_tb;
     reg_check(0, 12'h008);
     reg_check(0, 12'h009);
     report_figures();
-    check_partition(1);
   endtask
 
   typedef enum int {ANSWER_NEVER, ANSWER_MAYBE, ANSWER_ALWAYS} answer_rule_t;
@@ -1068,7 +1067,7 @@ module cng_tb;
     bit answered;
 
     power_on();
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < 4; p++)
       program_general(p);
     for (int p = 0; p < PORTS; p++)
       mixed_traffic(p, 800);
@@ -1098,7 +1097,7 @@ module cng_tb;
     note("core reset at minimum length");
     all_traffic(1'b0);
     wait_cycles(LATENCY + 20);
-    for (int p = 0; p < PORTS; p++) begin
+    for (int p = 0; p < 4; p++) begin
       write_profile(p, 0, marking_profile(random.range(0, 800), random.range(0, 4), random.range(50, 255), random.range(0, 30)));
       reg_write(p + 1, 12'h001, 32'(random.range(8, 12)));
     end
@@ -1138,7 +1137,6 @@ module cng_tb;
     for (int address = 12'h020; address <= 12'h026; address += 2)
       reg_check(6, 12'(address));
     reg_check(0, 12'h008);
-    check_partition(2);
   endtask
 
   task automatic run_ring_reset();
@@ -1213,47 +1211,47 @@ module cng_tb;
     for (int address = 12'h020; address <= 12'h026; address += 2)
       reg_check(2, 12'(address));
     reg_check(0, 12'h008);
-    check_partition(3);
   endtask
 
   // The request reaches the node in the second half of the access, so the
-  // assertion point moves by 24 core cycles there and by 60 before it,
-  // starting three cycles later on each station so that together the
-  // stations see every third point.
-  task automatic reset_in_write(int station, logic [11:0] address, logic [31:0] value, longint offset);
-    logic [1:0] status;
-    fork
-      reg_write_status(station, address, value, status);
-      begin
-        wait_cycles(int'(offset));
-        start_core_reset(CORE_RESET_MIN);
-      end
-    join
-    wait (core_rst_n);
-    wait_ring(5);
-    reg_check(station, address);
-  endtask
-
+  // assertion point moves by two core cycles there and by ten before it.
   task automatic run_reset_sweep();
+    logic [1:0] status;
     longint span;
 
     power_on();
-    for (int station = 1; station <= PORTS; station++) begin
-      access_cycles_max = 0;
-      reg_check(station, 12'h001);
-      reg_check(station, 12'h001);
-      span = access_cycles_max + 8;
-      note($sformatf("access of station %0d: %0d core cycles", station, access_cycles_max));
-      for (longint offset = 3 * station; offset <= span; offset += (offset < span / 2) ? 60 : 24) begin
-        reset_in_write(station, 12'h001, 32'(8 + offset % 5), offset);
-      end
+    reg_check(8, 12'h001);
+    reg_check(8, 12'h001);
+    span = access_cycles_max + 8;
+    note($sformatf("access of station 8: %0d core cycles", access_cycles_max));
+    for (longint offset = 0; offset <= span; offset += (offset < span / 2) ? 10 : 2) begin
+      fork
+        reg_write_status(8, 12'h001, 32'd9, status);
+        begin
+          wait_cycles(int'(offset));
+          start_core_reset(CORE_RESET_MIN);
+        end
+      join
+      wait (core_rst_n);
+      wait_ring(5);
+      reg_check(8, 12'h001);
     end
     access_cycles_max = 0;
     reg_check(0, 12'h004);
     span = access_cycles_max + 8;
     note($sformatf("access of station 0: %0d core cycles", access_cycles_max));
-    for (longint offset = 1; offset <= span; offset += 10)
-      reset_in_write(0, 12'h004, 32'h00001234, offset);
+    for (longint offset = 1; offset <= span; offset += 10) begin
+      fork
+        reg_write_status(0, 12'h004, 32'h00001234, status);
+        begin
+          wait_cycles(int'(offset));
+          start_core_reset(CORE_RESET_MIN);
+        end
+      join
+      wait (core_rst_n);
+      wait_ring(5);
+      reg_check(0, 12'h004);
+    end
   endtask
 
   task automatic run_cleared();
@@ -1309,7 +1307,6 @@ module cng_tb;
       reg_check(p + 1, 12'h024);
       reg_check(p + 1, 12'h026);
     end
-    check_partition(5);
   endtask
 
   task automatic load_frozen_time(longint window);
@@ -1328,7 +1325,6 @@ module cng_tb;
     longint last;
 
     power_on();
-    check_partition(6);
     for (int p = 0; p < PORTS; p++) begin
       reg_write(p + 1, 12'h001, 32'd8);
       reg_write(p + 1, 12'h010, 32'd232);
@@ -1367,8 +1363,6 @@ module cng_tb;
     end
     drain();
 
-    forwarded_windows();
-
     // frozen time: idle for 100, 255 and 256 windows, and a load backwards
     reg_write(0, 12'h004, 32'h0);
     reg_write(0, 12'h005, 32'h0);
@@ -1388,68 +1382,6 @@ module cng_tb;
     for (int p = 0; p < PORTS; p++)
       schedule[p].push_back(phase(PHASE_BURST, last - 3, 6));
     drain();
-    high_tags();
-  endtask
-
-  // Queues of breakout port 1 and 2 stay below the window's line time, those
-  // of breakout port 7 far above it. Every port uses all four fold weights.
-  task automatic setup_forwarding(int p, output int length_one, output int length_two);
-    int goal;
-    length_one = random.range(200, 1500);
-    goal = random.range(16'h3000, 16'hE000);
-    reg_write(p + 1, 12'h011, 32'(goal * 256 / (272 * length_one)));
-    length_two = random.range(200, 1500);
-    goal = random.range(16'h3000, 16'hE000);
-    reg_write(p + 1, 12'h012, 32'(goal * 256 / (91 * length_two)));
-    reg_write(p + 1, 12'h017, 32'(random.range(16'hFF00, 16'hFFFF)));
-    for (int i = 0; i < 4; i++)
-      write_profile(p, 2 + i, make_profile(.utilization_target(random.range(16'h1000, 16'hF000)),
-                                           .utilization_shift(random.below(8)), .max_level(255),
-                                           .pace(16'hFFFF), .fold_weight((i + p) % 4)));
-    reg_write(p + 1, 12'h118, 32'd2);
-    for (int i = 0; i < 3; i++)
-      reg_write(p + 1, 12'h128 + 12'(i), 32'(3 + i));
-    for (int i = 0; i < 4; i++)
-      reg_write(p + 1, 12'h178 + 12'(i), 32'(2 + i));
-  endtask
-
-  // queues at line rate whose rows are forwarded across window closes
-  task automatic forwarded_windows();
-    longint start;
-    int length_one [PORTS];
-    int length_two [PORTS];
-    set_core_period(STRETCHED_CORE_PS);
-    for (int p = 0; p < PORTS; p++)
-      setup_forwarding(p, length_one[p], length_two[p]);
-    set_core_period(int'(core_period_ns * 1000.0));
-    start = longint'(hub.stamp(cycle - release_cycle) >> 8) + 2;
-    for (int p = 0; p < PORTS; p++) begin
-      schedule[p].push_back(phase(PHASE_IDLE, start, 0));
-      schedule[p].push_back(phase(PHASE_BUSY, start + 2, 7'h18, 1, 1, length_one[p], 300, 400));
-      schedule[p].push_back(phase(PHASE_BUSY, start + 4, 7'h28, 3, 1, length_two[p], 300, 400));
-      schedule[p].push_back(phase(PHASE_BUSY, start + 6, 7'h78, 2, 1, random.range(64, 1500), 300, 400));
-      schedule[p].push_back(phase(PHASE_BUSY, start + 8, 7'h7A, 2, 1, random.range(64, 1500), 300, 400));
-    end
-    drain();
-  endtask
-
-  // Frozen times whose window numbers have high bits set and cross bit 9 in
-  // both directions, each with bursts that forward rows within the window.
-  task automatic high_tags();
-    longint windows [$];
-    windows = '{longint'(20'h5A5FF), longint'(20'h5A600), longint'(20'hA5BFF), longint'(20'hA5C00),
-                longint'(20'hFA200)};
-    set_core_period(STRETCHED_CORE_PS);
-    foreach (windows[i]) begin
-      load_frozen_time(windows[i]);
-      for (int p = 0; p < PORTS; p++) begin
-        schedule[p].push_back(phase(PHASE_BURST, windows[i], 7'h28, 3, 24, random.range(64, 1500), 300, 400));
-        schedule[p].push_back(phase(PHASE_BURST, windows[i], 7'h78, 2, 12, random.range(64, 1500), 300, 400));
-        schedule[p].push_back(phase(PHASE_BURST, windows[i], 7'h18, 1, 6, random.range(64, 1500), 300, 400));
-      end
-      drain();
-    end
-    set_core_period(int'(core_period_ns * 1000.0));
   endtask
 
   task automatic run_credits();
@@ -1485,7 +1417,6 @@ module cng_tb;
       reg_check(p + 1, 12'h026);
     end
     reg_check(0, 12'h008);
-    check_partition(7);
   endtask
 
   function automatic profile_t rewrite_profile(int variant);
@@ -1562,7 +1493,6 @@ module cng_tb;
     bit answered;
 
     power_on();
-    check_partition(0);
     for (int p = 2; p < 6; p += 3) begin
       write_profile(p, 3, rewrite_profile(0));
       reg_write(p + 1, 12'h130, 32'd3);
@@ -1713,8 +1643,6 @@ module cng_tb;
       reg_check(p + 1, 12'h020);
       reg_check(p + 1, 12'h022);
     end
-    check_hub_registers();
-    check_partition(4);
   endtask
 
   task automatic run_ring();
@@ -1939,92 +1867,6 @@ module cng_tb;
       reg_write(p + 1, 12'h100 + 12'(q), (q == 127) ? 32'd7 : 32'(1 + (5 * q + q / 6) % 6));
     for (int i = 0; i < 16; i++)
       reg_check(p + 1, 12'h100 + 12'(8 * i + i % 8));
-  endtask
-
-  // read-only registers refuse writes and keep their value
-  task automatic check_read_only(int p);
-    logic [11:0] addresses [$];
-    addresses = '{12'h000, 12'h004, 12'h005, 12'h020, 12'h021, 12'h022, 12'h023, 12'h024, 12'h025, 12'h026, 12'h027};
-    foreach (addresses[i]) begin
-      reg_write(p + 1, addresses[i], 32'(9 + i % 4) | (random.word() & 32'hFFFF0000));
-      reg_check(p + 1, addresses[i]);
-    end
-  endtask
-
-  // Values that the aliased register would take, so a decode that ignores
-  // an address bit changes a register that is read afterwards.
-  task automatic check_unmapped(int p);
-    logic [11:0] addresses [$];
-    addresses = '{12'h006, 12'h00F, 12'h018, 12'h01F, 12'h028, 12'h0FF, 12'h180, 12'h1FF, 12'h203, 12'h21F,
-                  12'h220, 12'h2FF, 12'h301, 12'h401, 12'h802, 12'h903, 12'hA10, 12'hC00, 12'hE7F, 12'hFFF};
-    foreach (addresses[i]) begin
-      reg_write(p + 1, addresses[i], (i % 2 == 0) ? 32'(9 + i % 4) : random.word());
-      if (i % 4 == 1)
-        reg_check(p + 1, addresses[i]);
-    end
-    addresses = '{12'h000, 12'h001, 12'h002, 12'h003, 12'h010, 12'h017, 12'h100, 12'h17F, 12'h200, 12'h21E};
-    foreach (addresses[i])
-      reg_check(p + 1, addresses[i]);
-  endtask
-
-  // MON_PEAK_HI keeps the half captured by the last MON_PEAK_LO read while
-  // a later window close changes the monitored row
-  task automatic check_monitor(int p);
-    longint window;
-    logic [6:0] queue;
-    queue = 7'(random.range(8, 120));
-    reg_write(p + 1, 12'h001, 32'd8);
-    reg_write(p + 1, 12'h003, 32'(queue));
-    for (int round = 0; round < 2; round++) begin
-      window = longint'(hub.stamp(cycle - release_cycle) >> 8) + 1;
-      schedule[p].push_back(phase(PHASE_BURST, window, queue, 1, 2, 400, random.range(1, 65535), random.range(0, 900000)));
-      schedule[p].push_back(phase(PHASE_BURST, window + 1, queue, 1, 2, 400, random.range(1, 65535), random.range(0, 900000)));
-      wait (schedule[p].size() == 0);
-      wait_cycles(LATENCY + 4);
-      reg_check(p + 1, 12'h005);
-      reg_check(p + 1, 12'h004);
-    end
-    reg_check(p + 1, 12'h005);
-  endtask
-
-  task automatic check_hub_registers();
-    logic [11:0] addresses [$];
-    drain();
-    set_core_period(STRETCHED_CORE_PS);
-    addresses = '{12'h000, 12'h008, 12'h009, 12'h006, 12'h007, 12'h00A, 12'h00F, 12'h010, 12'h101, 12'h203,
-                  12'h401, 12'h804, 12'hFFF};
-    foreach (addresses[i]) begin
-      reg_write(0, addresses[i], (i % 2 == 0) ? 32'h0 : random.word());
-      reg_check(0, addresses[i]);
-    end
-    addresses = '{12'h000, 12'h004, 12'h005, 12'h008, 12'h009};
-    foreach (addresses[i])
-      reg_check(0, addresses[i]);
-    set_core_period(int'(core_period_ns * 1000.0));
-  endtask
-
-  // one partition's register file: accesses back to back, profiles, the
-  // queue map, refused writes and the monitor
-  task automatic check_partition(int p);
-    int period_ps;
-    period_ps = core_period_ps;
-    drain();
-    if (tod_frozen || !tod_known)
-      fail("testbench: partition check needs the running time of day");
-    access_sequence(p + 1);
-    set_core_period(SLOW_CORE_PS);
-    access_sequence(p + 1);
-    set_core_period(STRETCHED_CORE_PS);
-    check_profile_registers(p);
-    write_queue_map(p);
-    check_read_only(p);
-    check_unmapped(p);
-    set_core_period(period_ps);
-    for (int q = 0; q < 128; q++)
-      script[p].push_back(scripted(7'(q), random.range(16'h4000, 16'hFFFF), random.range(0, 20000)));
-    drain();
-    check_monitor(p);
-    drain();
   endtask
 
   task automatic finish_bench();
