@@ -20,3 +20,13 @@ formal:
 	sby -f -d build/formal/stat_counter formal/stat_counter.sby
 
 .PHONY: help ci formal
+
+# the README's pictures, made from the placed databases
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+
+pictures: $(cng_top_BUILD)/placed.odb $(cng_port_BUILD)/placed.odb
+	mkdir -p doc/images
+	ODB=$(cng_top_BUILD)/placed.odb PNG=doc/images/cng_top_placed.png WIDTH=300 $(PICTURE)
+	ODB=$(cng_port_BUILD)/placed.odb PNG=doc/images/cng_port_placed.png WIDTH=600 $(PICTURE)
+
+.PHONY: pictures
