@@ -42,10 +42,10 @@ foreach name $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(FILES)
 setattr -unset init
 
+# Booth multipliers and Kogge-Stone carry logic, since the default ripple
+# carry of a 48-bit counter alone is deeper than the cycle
 hierarchy -check -top $block
 synth -top $block -flatten -noabc -booth -run :fine
-# Kogge-Stone carry logic and Booth multipliers, since the default ripple
-# carry of a 48-bit counter alone is deeper than the cycle
 synth -top $block -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check
 opt_clean -purge
 
@@ -57,6 +57,7 @@ dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 setundef -zero
 
+# ABC sizes for a BUFx2 driver and the load of four BUFx2 inputs.
 set constr $out/abc.constr
 set file [open $constr w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
