@@ -23,7 +23,7 @@ named by their ``+test`` argument.
      - high
      - A row counter clears all three SRAMs while the core reset is
        asserted. The core reset is at least 160 cycles.
-     - bench ``reset_min``; four-state Icarus run after reset
+     - bench ``cleared`` (first descriptor to every queue and bucket after a minimum reset from a random start); the four-state Icarus run is not written yet
    * - R2
      - A queue at line rate (average 0.94), idle for 100 windows, keeps
        0.94 because a window close folds once. A short tag aliases.
@@ -31,7 +31,7 @@ named by their ``+test`` argument.
      - 20-bit tag. Rows read from the SRAM with a gap N of 2 or more are
        decayed by N - 1 empty windows in S3, off the loop, with an exact
        table.
-     - bench ``idle_decay``
+     - bench ``idle_windows``
    * - R3
      - A core reset after the ring node raised its request leaves the chip
        ring's only request open for the whole reset.
@@ -39,7 +39,7 @@ named by their ``+test`` argument.
      - The node drops the request on its synchronized core-reset flag and
        answers status 2. The core side acts only on a request first seen
        low after its reset.
-     - bench ``reset_sweep``
+     - bench ``reset_sweep`` and ``core_reset``
    * - R4
      - With all partitions notifying, each hub FIFO fills at cycle 9 and
        drops 7 of 8 feedback descriptors whose buckets were already
@@ -54,32 +54,32 @@ named by their ``+test`` argument.
      - medium
      - Staging registers, loaded in one cycle at the last word. A ToD read
        captures the high words at the low read.
-     - bench ``staging``
+     - bench ``profile_rewrite``
    * - R6
      - Identical copies with equal seeds draw alike in every cycle, so ports
        mark in step.
      - medium
      - ``port_index`` strap mixed into the seed, and a seed register.
-     - bench ``workload`` (marks per port differ)
+     - bench ``marking`` (two partitions with equal traffic mark different packets)
    * - R7
      - Peak depth and sojourn for two windows fill 64 bits, leaving no room
        for a tag.
      - medium
      - ``peak`` shares the ``qstate`` tag.
-     - specification row tables; bench ``idle_decay`` (peak telemetry at a
-       window close)
+     - specification row tables; bench ``marking`` (window close and the
+       captured ``peak`` row)
    * - R8
      - The length times reciprocal product and the map plus profile mux do
        not fit S1.
      - medium
      - Both finish in S2.
-     - placed timing of the partition at SS
+     - placed timing of the partition at SS, run 002
    * - R9
      - The merge, skid buffer, ToD and ring controller need about 6,800
        flops, 65 to 81% of a 220 x 23 um band.
      - medium
      - A hub of about 220 x 30 um, sized from its flop count.
-     - hub utilization at the first top placement
+     - hub utilization at the first top placement, run 003
    * - R10
      - The partition's own drop is about 0.2%, while the top at about
        2 W/mm2 needs about 1.7% even when fed over pad areas, against its
@@ -87,14 +87,14 @@ named by their ``+test`` argument.
      - medium
      - 0.5% for the partition and 2.0% for the top, with bumps given as
        points spread over each pad.
-     - sign-off ``ir`` at both levels
+     - sign-off ``ir`` at both levels, not run yet
    * - R11
      - The kit's model of ``fakeregfile_128x64`` has one address and ORs
        each write into the row, so 0x00FF written with 0x0F00 reads 0x0FFF.
      - medium
      - The project's own 1R1W model with the Liberty's pins and the mask.
-     - sign-off ``macros``; bench ``workload`` (rows rewritten with fewer
-       bits set)
+     - bench ``marking`` (rows rewritten with fewer bits set); sign-off
+       ``macros`` is not run yet
    * - R12
      - 48-bit statistics counters that saturate stop after about 74 hours at
        line rate.
@@ -106,7 +106,7 @@ named by their ``+test`` argument.
        SRAMs on M5.
      - low
      - The bus crosses on M6, about 435 tracks over each SRAM.
-     - congestion map at the first placement
+     - congestion map at the first global route, not run yet
    * - S1
      - Fold weight 1/2, average 0. A queue at full rate in window 100 is
        idle until window 110. Decaying the stored average over nine windows
@@ -115,7 +115,7 @@ named by their ``+test`` argument.
      - high
      - For N of 2 or more the row's own count is folded first and the
        result is then decayed by N - 1 windows, in S3.
-     - bench ``idle_decay``
+     - bench ``idle_windows`` (idle for 1, 2, 100, 255 and 256 windows)
    * - S2
      - A 48.16 ToD with increment 0xF0F1 gains 0.95 us per second against
        true time, and one LSB is 16 ppm, so it cannot be trimmed. A packet
@@ -125,5 +125,5 @@ named by their ``+test`` argument.
      - The ToD fraction and increment are 32 bits (48.32, error below
        0.03 ns per second). Enqueue times come from a counter of the same
        format, increment and time reference.
-     - bench ``staging`` (ToD load and read-back); the increment error is
+     - bench ``profile_rewrite`` (ToD load across a carry and read-back); the increment error is
        computed in the specification
