@@ -486,8 +486,42 @@ floor(max(0, j - 1) x INC / 2\ :sup:`32`), INC being the 48.32 increment. The tr
 its own with the same format and increment, loaded from the same time
 reference as this one, so that the two never drift apart.
 
-Test
-----
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - descriptors of one queue 1, 2, 3 or more cycles apart
+     - each sees the queue state and the ``peak`` row left by the one before
+       it, exactly as if descriptors were handled one at a time
+   * - notifications of one bucket at any spacing
+     - each sees the bucket state left by the last notification of the
+       bucket
+   * - a profile or ``QMAP`` write while descriptors use it
+     - each descriptor uses either the old or the new profile for every
+       step, never a mix; which one, for the descriptors near the load
+       cycle, is free
+   * - ``WINDOW`` or ``RECIP`` written under traffic
+     - a descriptor uses one value of each; which one, near the write, is
+       free
+   * - a ``SEED`` write in the cycle of a draw
+     - the draw uses the old state, and the seed takes effect after that
+       draw's advance
+   * - a ToD load in the cycle of an increment
+     - the load wins and that cycle's increment is lost
+   * - a statistics read while the counter counts
+     - either value is returned, and the ``_HI`` word is the one captured
+       with it
+   * - a credit returned in the cycle of a notification
+     - both count, so the partition's credit count is unchanged
+   * - a ring request to a station whose core reset begins during the
+       access
+     - status 2, or status 0 if the access was done before the node saw
+       the reset; a write may or may not take effect
+
 
 ``scan_en`` selects shift. ``scan_in_<k>`` and ``scan_out_<k>`` (k = 0 to 3)
 are the four scan chains: chains 0 to 2 on ``core_clk`` and chain 3 on
