@@ -362,7 +362,9 @@ until it sees ``ack`` low. The block lowers ``ack`` when it sees ``req``
 low. After its own reset the block acts only on a ``req`` that it has
 first seen low.
 
-The node also synchronizes its core domain's reset. While that flag is
+The node compares the packet's station with ``port_index`` + 1. The strap is
+static, so it is read in the ring domain without a synchronizer. The node
+also synchronizes its core domain's reset. While that flag is
 high, requests are answered with status 2. When it rises while ``req`` is
 high, the node lowers ``req`` and answers with status 2 at once.
 
@@ -390,9 +392,12 @@ node forwards every packet that is not addressed to it (``station`` =
 response reaches the controller, which sends it in the first cycle in which
 no forwarded packet leaves, holding it meanwhile in a one-entry buffer.
 
-Feedback merge. Each partition's feedback enters its own 8-entry FIFO. A
-round-robin arbiter moves one entry per cycle from the FIFOs into a
-2-entry output buffer while that buffer has room. It starts from the
+Feedback merge. Each partition's feedback enters its own 8-entry FIFO, of
+which the oldest entry is held in a head register, so the arbiter selects
+among eight registered heads. A round-robin arbiter moves one entry per
+cycle from the heads into a 2-entry output buffer while that buffer has
+room. A credit reaches the partition's count three cycles after its entry
+leaves the head. It starts from the
 partition after the one last served. ``fb_ready`` reaches only that output
 buffer. Each entry that leaves a FIFO returns a credit to its partition.
 
