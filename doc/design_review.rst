@@ -79,7 +79,8 @@ named by their ``+test`` argument.
        flops, 65 to 81% of a 220 x 23 um band.
      - medium
      - A hub of about 220 x 30 um, sized from its flop count.
-     - hub utilization at the first top placement, run 003
+     - hub utilization at the first top placement, 45% of the band and its
+       channels in run 003
    * - R10
      - The partition's own drop is about 0.2%, while the top at about
        2 W/mm2 needs about 1.7% even when fed over pad areas, against its

@@ -43,3 +43,14 @@ Every figure that rests on the SRAM's typical-only Liberty is an estimate.
      - not routed
      - 4,420
      - 002-first-placement
+   * - 003
+     - 0ab150f
+     - ``cng_top``
+     - detailed placement
+     - +137.3
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 4,308
+     - 003-top-placement
