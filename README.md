@@ -46,6 +46,10 @@ testbench are complete, and both levels are placed at 1.0625 GHz. Open:
   coverage, which is measured from RTL freeze on;
 - the locked cell counts are twice the requirements' plan at both levels,
   listed in `signoff/pending`;
+- the project's own checks that come with the layout: scan shift
+  simulation, the four-state reset run, flat timing across the hierarchy;
+- a monitor-register case after ring resets on one partition, seen by a
+  bench check that was withdrawn for run time, and not yet settled;
 - the kit update and its ECO.
 
 The specification is `doc/plan.rst`, the ports and registers are in
