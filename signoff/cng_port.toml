@@ -81,3 +81,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location on the placed database"
+
+[[allow]]
+what = "constant_output"
+names = ["fb_desc[0]", "fb_desc[1]", "fb_desc[2]", "fb_desc[3]"]
+reason = "the feedback type field is always 0x1, a congestion notification (Pongola-CNG interface, Feedback)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_reg"]
+reason = "the ring node holds its register request until it sees the acknowledge, and the register block takes it through a two-flop synchronizer (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_reg"]
+reason = "the register block holds its acknowledge until it sees the request low, and the ring node takes it through a two-flop synchronizer (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_reg"]
+reason = "the ring node synchronizes the core reset, so that it answers with status 2 while the core domain is in reset (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_address[*]_reg", "req_write_reg", "req_data[*]_reg"]
+reason = "address, write flag and write data are stable from before the request rises until the acknowledge is seen, and the register block uses them only in the access that its synchronized request starts (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ack_status[*]_reg", "ack_data[*]_reg"]
+reason = "status and read data are loaded at the access and held until the next one, and the ring node takes them only once its synchronized acknowledge is high (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "static"
+from = ["port_index"]
+reason = "the strap is tied at the top and never changes, so the ring node compares it with the packet's station without a synchronizer (Pongola-CNG specification, Register access)"
