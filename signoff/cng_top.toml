@@ -75,3 +75,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location on the placed database"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released on core_clk by the hub's two-flop reset synchronizer (Pongola-CNG specification, Clocks, modes and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released on ring_clk by the hub's two-flop reset synchronizer (Pongola-CNG specification, Clocks, modes and resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift every scan flop loads its scan input, so the reset reaches no chain, and the two flops of each reset synchronizer are not scan flops (Pongola-CNG specification, Test)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.req_reg"]
+reason = "the hub's ring node holds its register request until it sees the acknowledge, and the register block takes it through a two-flop synchronizer (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.ack_reg"]
+reason = "the hub's register block holds its acknowledge until it sees the request low, and the ring node takes it through a two-flop synchronizer (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.core_rst_reg"]
+reason = "the hub's ring node synchronizes the core reset, so that it answers with status 2 while the core domain is in reset (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub.req_address[*]_reg", "u_hub.req_write_reg", "u_hub.req_data[*]_reg"]
+reason = "address, write flag and write data are stable from before the request rises until the acknowledge is seen, and the register block uses them only in the access that its synchronized request starts (Pongola-CNG specification, Register access)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub.ack_status[*]_reg", "u_hub.ack_data[*]_reg"]
+reason = "status and read data are loaded at the access and held until the next one, and the ring node takes them only once its synchronized acknowledge is high (Pongola-CNG specification, Register access)"
