@@ -7,18 +7,18 @@ CHECKS_CASES := $(FLOW_PROJECT)/tests/cases
 # clocks, to try the checks before routing; it signs off nothing.
 ifeq ($(PLACED),1)
 CHECKS_OUT := $(CHECKS_BUILD)/placed
-PORT_RUN := $(CHECKS_OUT)/cng_port
-TOP_RUN := $(CHECKS_OUT)/cng_top
-PORT_ODB ?= $(FLOW_BUILD)/cng_port/placed.odb
-TOP_ODB ?= $(FLOW_BUILD)/cng_top/placed.odb
-FLAT_ENV := IDEAL_CLOCKS=1
+CHECKS_PORT_RUN := $(CHECKS_OUT)/cng_port
+CHECKS_TOP_RUN := $(CHECKS_OUT)/cng_top
+CHECKS_PORT_ODB ?= $(FLOW_BUILD)/cng_port/placed.odb
+CHECKS_TOP_ODB ?= $(FLOW_BUILD)/cng_top/placed.odb
+CHECKS_FLAT_ENV := IDEAL_CLOCKS=1
 else
 CHECKS_OUT := $(CHECKS_BUILD)/final
-PORT_RUN := $(FLOW_BUILD)/signoff/cng_port
-TOP_RUN := $(FLOW_BUILD)/signoff/cng_top
-PORT_ODB := $(FLOW_BUILD)/cng_port/final.odb
-TOP_ODB := $(FLOW_BUILD)/cng_top/final.odb
-FLAT_ENV :=
+CHECKS_PORT_RUN := $(FLOW_BUILD)/signoff/cng_port
+CHECKS_TOP_RUN := $(FLOW_BUILD)/signoff/cng_top
+CHECKS_PORT_ODB := $(FLOW_BUILD)/cng_port/final.odb
+CHECKS_TOP_ODB := $(FLOW_BUILD)/cng_top/final.odb
+CHECKS_FLAT_ENV :=
 endif
 
 # netlists and estimated parasitics of the placed databases, in the folders
@@ -26,16 +26,16 @@ endif
 flat-timing-inputs:
 ifeq ($(PLACED),1)
 	@mkdir -p $(CHECKS_OUT)
-	@ODB=$(PORT_ODB) OUT=$(PORT_RUN) openroad -no_init -exit -threads 1 $(CHECKS)/flat_timing_placed.tcl \
+	@ODB=$(CHECKS_PORT_ODB) OUT=$(CHECKS_PORT_RUN) openroad -no_init -exit -threads 1 $(CHECKS)/flat_timing_placed.tcl \
 	  > $(CHECKS_OUT)/cng_port.log 2>&1 & \
-	ODB=$(TOP_ODB) OUT=$(TOP_RUN) BLOCK_LIBS=$(FLOW_BUILD)/cng_port/views/cng_port.slow.lib \
+	ODB=$(CHECKS_TOP_ODB) OUT=$(CHECKS_TOP_RUN) BLOCK_LIBS=$(FLOW_BUILD)/cng_port/views/cng_port.slow.lib \
 	  openroad -no_init -exit -threads 1 $(CHECKS)/flat_timing_placed.tcl > $(CHECKS_OUT)/cng_top.log 2>&1; \
 	status=$$?; wait $$! && exit $$status
 endif
 
 # flat timing, one session for each mode and corner
-FLAT_RUNS := func.SS func.FF shift.SS shift.FF
-FLAT_TIMING = $(FLAT_ENV) PORT_RUN=$(PORT_RUN) TOP_RUN=$(TOP_RUN) REPORTS=$(CHECKS_OUT) \
+CHECKS_FLAT_RUNS := func.SS func.FF shift.SS shift.FF
+CHECKS_FLAT_TIMING = $(CHECKS_FLAT_ENV) PORT_RUN=$(CHECKS_PORT_RUN) TOP_RUN=$(CHECKS_TOP_RUN) REPORTS=$(CHECKS_OUT) \
   sta -no_init -exit -threads 1 $(CHECKS)/flat_timing.tcl
 
 # $(1): runs as MODE.CORNER or MODE.CORNER.CASE, each started in the
@@ -43,7 +43,7 @@ FLAT_TIMING = $(FLAT_ENV) PORT_RUN=$(PORT_RUN) TOP_RUN=$(TOP_RUN) REPORTS=$(CHEC
 define flat_sessions
 	for run in $(1); do \
 	  set -- $$(echo $$run | tr . ' '); \
-	  MODE=$$1 CORNER=$$2 DAMAGE=$${3:+$(CHECKS_CASES)/flat_timing/$$3.tcl} $(FLAT_TIMING) \
+	  MODE=$$1 CORNER=$$2 DAMAGE=$${3:+$(CHECKS_CASES)/flat_timing/$$3.tcl} $(CHECKS_FLAT_TIMING) \
 	    > $(CHECKS_OUT)/$(2).$$run.log 2>&1 & \
 	done
 endef
@@ -52,9 +52,9 @@ endef
 # no Liberty.
 flat-timing: flat-timing-inputs
 	@mkdir -p $(CHECKS_OUT)
-	@$(call flat_sessions,$(FLAT_RUNS),flat_timing); wait
+	@$(call flat_sessions,$(CHECKS_FLAT_RUNS),flat_timing); wait
 	@failed=; summary=; \
-	for run in $(FLAT_RUNS); do \
+	for run in $(CHECKS_FLAT_RUNS); do \
 	  log=$(CHECKS_OUT)/flat_timing.$$run.log; \
 	  grep "^FLAT TIMING" $$log || echo "FLAT TIMING FAIL: $$run: no verdict in $$log"; \
 	  if ! grep -q "^FLAT TIMING PASS" $$log || \
@@ -69,28 +69,28 @@ flat-timing: flat-timing-inputs
 # SLVT share at each level and over the whole block
 slvt-share:
 	@mkdir -p $(CHECKS_OUT)
-	@PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) openroad -no_init -exit -threads 1 $(CHECKS)/vt_share.tcl \
+	@PORT_ODB=$(CHECKS_PORT_ODB) TOP_ODB=$(CHECKS_TOP_ODB) openroad -no_init -exit -threads 1 $(CHECKS)/vt_share.tcl \
 	  > $(CHECKS_OUT)/vt_share.log 2>&1; \
 	status=$$?; grep -E "cells,|SLVT SHARE" $(CHECKS_OUT)/vt_share.log; exit $$status
 
 # partition utilization
 partition-utilization:
 	@mkdir -p $(CHECKS_OUT)
-	@ODB=$(PORT_ODB) openroad -no_init -exit -threads 1 $(CHECKS)/utilization.tcl \
+	@ODB=$(CHECKS_PORT_ODB) openroad -no_init -exit -threads 1 $(CHECKS)/utilization.tcl \
 	  > $(CHECKS_OUT)/utilization.log 2>&1; \
 	status=$$?; grep -E "um2|UTILIZATION" $(CHECKS_OUT)/utilization.log; exit $$status
 
 # latency in every workload run of both levels
 latency-check:
-	@tclsh $(CHECKS)/latency.tcl $(PORT_RUN) $(TOP_RUN)
+	@tclsh $(CHECKS)/latency.tcl $(CHECKS_PORT_RUN) $(CHECKS_TOP_RUN)
 
 # Every check runs, each ends in one verdict line, and the target fails when
 # any of them failed.
-SIGNOFF_CHECKS := flat-timing slvt-share partition-utilization latency-check scan-flush four-state
+CHECKS_SIGNOFF := flat-timing slvt-share partition-utilization latency-check scan-flush four-state
 signoff-checks:
 	@mkdir -p $(CHECKS_OUT)
 	@failed=0; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(CHECKS_SIGNOFF); do \
 	  log=$(CHECKS_OUT)/$$check.log; \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $$log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
@@ -100,16 +100,16 @@ signoff-checks:
 	exit $$failed
 
 # Each bad case must fail, for the reason it was built for.
-FLAT_CASES := func.FF.tight_clock func.FF.unextracted_buffer
+CHECKS_FLAT_CASES := func.FF.tight_clock func.FF.unextracted_buffer
 checks-test: flat-timing-inputs
 	@mkdir -p $(CHECKS_OUT)/latency_case/bench $(CHECKS_OUT)/latency_case/gatesim
 	@for stage in bench gatesim; do \
 	  cp $(CHECKS_CASES)/latency/workload.txt "$(CHECKS_OUT)/latency_case/$$stage/run.test=workload,seed=1.log"; \
 	done
-	@$(call flat_sessions,$(FLAT_CASES),flat_timing_case); \
-	PORT_ODB=$(PORT_ODB) TOP_ODB=$(TOP_ODB) DAMAGE=$(CHECKS_CASES)/vt_share/damage.tcl \
+	@$(call flat_sessions,$(CHECKS_FLAT_CASES),flat_timing_case); \
+	PORT_ODB=$(CHECKS_PORT_ODB) TOP_ODB=$(CHECKS_TOP_ODB) DAMAGE=$(CHECKS_CASES)/vt_share/damage.tcl \
 	  openroad -no_init -exit -threads 1 $(CHECKS)/vt_share.tcl > $(CHECKS_OUT)/vt_share_case.log 2>&1; \
-	ODB=$(PORT_ODB) DAMAGE=$(CHECKS_CASES)/utilization/damage.tcl \
+	ODB=$(CHECKS_PORT_ODB) DAMAGE=$(CHECKS_CASES)/utilization/damage.tcl \
 	  openroad -no_init -exit -threads 1 $(CHECKS)/utilization.tcl > $(CHECKS_OUT)/utilization_case.log 2>&1; \
 	tclsh $(CHECKS)/latency.tcl $(CHECKS_OUT)/latency_case > $(CHECKS_OUT)/latency_case.log 2>&1; \
 	wait
