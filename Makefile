@@ -30,3 +30,21 @@ pictures: $(cng_top_BUILD)/placed.odb $(cng_port_BUILD)/placed.odb
 	ODB=$(cng_port_BUILD)/placed.odb PNG=doc/images/cng_port_placed.png WIDTH=600 $(PICTURE)
 
 .PHONY: pictures
+
+include scripts/checks.mk
+-include scripts/checks_sim.mk
+
+# the bump array for the top's drop analysis, from its power grid
+bumps: $(cng_top_BUILD)/floorplan.odb
+	ODB=$< OUT=signoff/cng_top.bumps.toml openroad -no_init -exit scripts/bump_sites.tcl
+
+# Every level from its RTL to GDS, then sign-off and the own checks. A
+# failing step stops nothing after it, and fails the target at the end.
+signoff: cng_port-final
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/cng_port.toml || status=1; \
+	{ $(MAKE) cng_top-final && $(SIGNOFF_RUN) signoff/cng_top.toml; } || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+.PHONY: bumps signoff

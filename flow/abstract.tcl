@@ -1,14 +1,17 @@
 source [file join [file dirname [info script]] lib.tcl]
+source $flow_dir/late.tcl
 source $flow_dir/$block_name/setup.tcl
+source $flow_dir/$block_name/backend.tcl
 
 # one corner per session, so each view keeps its own clock-to-output
 set corner $::env(CORNER)
 load_libraries [list $corner]
-read_db $build/placed.odb
+read_db $build/final.odb
 set view_model 1
+set ::clock_tree_built 1
 read_constraints func
 set_wire_parasitics
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 file mkdir $build/views
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $build/views/$block_name.$corner.lib

@@ -18,7 +18,10 @@ cng_top_MACROS := fakeregfile_128x64
 cng_port_BLACKBOXES :=
 cng_top_BLACKBOXES := cng_port
 cng_port_VIEWS :=
-cng_top_VIEWS = $(cng_port_BUILD)/views/cng_port.lef $(cng_port_BUILD)/views/cng_port.slow.lib $(cng_port_BUILD)/views/cng_port.fast.lib
+cng_top_VIEWS = $(cng_port_BUILD)/views/cng_port.lef $(cng_port_BUILD)/views/cng_port.slow.lib $(cng_port_BUILD)/views/cng_port.fast.lib \
+  $(cng_port_BUILD)/views/cng_port.typical.lib
+cng_port_GDS_IN :=
+cng_top_GDS_IN = $(cng_port_BUILD)/views/cng_port.lef $(cng_port_BUILD)/final.gds
 
 design_files = $(addprefix $(FLOW_PROJECT)/,$(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null))
 
@@ -31,12 +34,14 @@ define stamp
 endef
 
 FLOW_COMMON := $(FLOW)/lib.tcl $(FLOW)/scan.tcl $(FLOW_PROJECT)/constraints/cng_common.sdc
+FLOW_LATE := $(FLOW_COMMON) $(FLOW)/late.tcl
 OPENROAD_RUN = openroad -no_init -exit -threads $(THREADS)
 
 define block_rules
 $(1)_BUILD := $$(FLOW_BUILD)/$(1)
 $(1)_FILES = $$(call design_files,$$($(1)_DESIGN))
-$(1)_SETUP := $$(wildcard $$(FLOW)/$(1)/*.tcl) $$(wildcard $$(FLOW_PROJECT)/constraints/$(1)_*.sdc)
+$(1)_SETUP := $$(addprefix $$(FLOW)/$(1)/,setup.tcl floorplan.tcl scan.tcl) $$(wildcard $$(FLOW_PROJECT)/constraints/$(1)_*.sdc)
+$(1)_LATE_SETUP := $$($(1)_SETUP) $$(FLOW)/$(1)/backend.tcl $$(wildcard $$(FLOW)/$(1)/clock.tcl)
 $(1)_ENV = BLOCK=$(1) BUILD=$$($(1)_BUILD)
 
 $$($(1)_BUILD)/synth.stamp: flow-always
@@ -68,6 +73,31 @@ $$($(1)_BUILD)/placed.odb: $$($(1)_BUILD)/gplace.odb $$($(1)_BUILD)/placed.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/place.tcl > $$($(1)_BUILD)/place.log 2>&1 || { tail -20 $$($(1)_BUILD)/place.log; exit 1; }
 	ODB=$$($(1)_BUILD)/placed.odb PNG=$$($(1)_BUILD)/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $$(FLOW)/image.tcl > $$($(1)_BUILD)/image.log 2>&1
 
+$$($(1)_BUILD)/cts.stamp: flow-always
+	$$(call stamp,$$($(1)_BUILD)/placed.odb $$(FLOW)/cts.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+
+$$($(1)_BUILD)/grt.stamp: flow-always
+	$$(call stamp,$$($(1)_BUILD)/cts.odb $$(FLOW)/grt.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+
+$$($(1)_BUILD)/route.stamp: flow-always
+	$$(call stamp,$$($(1)_BUILD)/grt.odb $$(FLOW)/route.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+
+$$($(1)_BUILD)/gds.stamp: flow-always
+	$$(call stamp,$$($(1)_BUILD)/final.def $$($(1)_GDS_IN) $$(FLOW)/gds.sh,)
+
+$$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/placed.odb $$($(1)_BUILD)/cts.stamp
+	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/cts.tcl > $$($(1)_BUILD)/cts.log 2>&1 || { tail -20 $$($(1)_BUILD)/cts.log; exit 1; }
+
+$$($(1)_BUILD)/grt.odb: $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/grt.stamp
+	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/grt.tcl > $$($(1)_BUILD)/grt.log 2>&1 || { tail -20 $$($(1)_BUILD)/grt.log; exit 1; }
+
+$$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def &: $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/route.stamp
+	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/route.tcl > $$($(1)_BUILD)/route.log 2>&1 || { tail -20 $$($(1)_BUILD)/route.log; exit 1; }
+	ODB=$$($(1)_BUILD)/final.odb PNG=$$($(1)_BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $$(FLOW)/image.tcl > $$($(1)_BUILD)/image.log 2>&1
+
+$$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.def $$($(1)_GDS_IN) $$($(1)_BUILD)/gds.stamp
+	BLOCK=$(1) BUILD=$$($(1)_BUILD) $$(FLOW)/gds.sh $$($(1)_GDS_IN) > $$($(1)_BUILD)/gds.log 2>&1 || { tail -20 $$($(1)_BUILD)/gds.log; exit 1; }
+
 $(1)-ci-check: $$($(1)_BUILD)/gplace.odb
 	@for mode in func shift; do \
 	  MODE=$$$$mode $$($(1)_ENV) ODB=$$< $$(OPENROAD_RUN) $$(FLOW)/ci_check.tcl > $$($(1)_BUILD)/ci_check.$$$$mode.log 2>&1 & \
@@ -87,18 +117,21 @@ $(1)-synth: $$($(1)_BUILD)/synth.v
 $(1)-floorplan: $$($(1)_BUILD)/floorplan.odb
 $(1)-gplace: $$($(1)_BUILD)/gplace.odb
 $(1)-place: $$($(1)_BUILD)/placed.odb
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-ci-check $(1)-floorplan-check
+$(1)-cts: $$($(1)_BUILD)/cts.odb
+$(1)-grt: $$($(1)_BUILD)/grt.odb
+$(1)-route: $$($(1)_BUILD)/final.odb
+$(1)-final: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-ci-check $(1)-floorplan-check
 endef
 
 $(eval $(call block_rules,cng_port))
 
-# views of the placed partition for the top, one corner per session
+# views of the routed partition for the top, one corner per session
 $(cng_port_BUILD)/abstract.stamp: flow-always
-	$(call stamp,$(cng_port_BUILD)/placed.odb $(FLOW)/abstract.tcl $(FLOW_COMMON) $(cng_port_SETUP),)
+	$(call stamp,$(cng_port_BUILD)/final.odb $(FLOW)/abstract.tcl $(FLOW_LATE) $(cng_port_LATE_SETUP),)
 
-$(cng_port_BUILD)/views/cng_port.lef $(cng_port_BUILD)/views/cng_port.slow.lib $(cng_port_BUILD)/views/cng_port.fast.lib &: \
-    $(cng_port_BUILD)/placed.odb $(cng_port_BUILD)/abstract.stamp
-	for corner in slow fast; do \
+$(cng_top_VIEWS) &: $(cng_port_BUILD)/final.odb $(cng_port_BUILD)/abstract.stamp
+	for corner in slow fast typical; do \
 	  CORNER=$$corner BLOCK=cng_port BUILD=$(cng_port_BUILD) $(OPENROAD_RUN) $(FLOW)/abstract.tcl \
 	    > $(cng_port_BUILD)/abstract.$$corner.log 2>&1 || { tail -20 $(cng_port_BUILD)/abstract.$$corner.log; exit 1; }; \
 	done

@@ -34,8 +34,9 @@ proc load_libraries {{corners {slow fast}}} {
     read_lef $::env(FLOW_BUILD)/$name/views/$name.lef
   }
   define_corners {*}$corners
+  set ::corners $corners
   foreach corner $corners {
-    foreach lib [kit_libraries [dict get {slow SS fast FF} $corner]] {
+    foreach lib [kit_libraries [dict get {slow SS fast FF typical TT} $corner]] {
       read_liberty -corner $corner $lib
     }
     foreach name $::macro_masters {

@@ -1,4 +1,4 @@
-include = "signoff/cng_top.limits.toml"
+include = ["signoff/cng_top.limits.toml", "signoff/cng_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -68,7 +68,7 @@ model = ["model/fakeregfile_128x64.sv"]
 name = "cng_port"
 lef = "build/cng_port/views/cng_port.lef"
 gds = "build/cng_port/final.gds"
-lib = { slow = "build/cng_port/views/cng_port.slow.lib", fast = "build/cng_port/views/cng_port.fast.lib" }
+lib = { slow = "build/cng_port/views/cng_port.slow.lib", typical = "build/cng_port/views/cng_port.typical.lib", fast = "build/cng_port/views/cng_port.fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_port0/scan_in*" = 0 }

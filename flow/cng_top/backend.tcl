@@ -1,0 +1,7 @@
+# clock tree
+set macro_clock_pins {}
+set hold_margin 5
+
+# routing and fill
+set routing_adjustment 0.25
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,82 @@
+# macro clock pins, taken off their nets ahead of the tree
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach name $::macro_masters {
+    foreach inst [macro_insts $name] {
+      foreach pin $::macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend detached $iterm [$net getName]
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+# Each macro gets a clock buffer of its own beside its clock pins, fed from
+# the tree's first level. The macro is then clocked ahead of the registers,
+# which covers the SRAM's 50 ps hold on its inputs, and its read paths, the
+# partition's longest, gain the same time.
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::macro_clock_buffer]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach {iterm root_name} $detached {
+    set inst [$iterm getInst]
+    set key [$inst getName]
+    if {![dict exists $nets $key]} {
+      set root [$block findNet $root_name]
+      set trunk ""
+      foreach sink [$root getITerms] {
+        if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+          set trunk [[[$sink getInst] findITerm Y] getNet]
+          break
+        }
+      }
+      if {$trunk eq ""} {
+        error "no tree on $root_name for $key"
+      }
+      set index [dict size $nets]
+      set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+      set net [odb::dbNet_create $block clknet_macro_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $trunk
+      [$buffer findITerm Y] connect $net
+      lassign [$iterm getAvgXY] found x y
+      set box [$inst getBBox]
+      set reach [expr {int(($::sram_halo + 1.0) * $dbu)}]
+      set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $reach - [$master getWidth] : [$box xMax] + $reach}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set nets $key $net
+      puts "clock: $key from [$trunk getName] by clkbuf_macro_$index"
+    }
+    $iterm connect [dict get $nets $key]
+  }
+}
+
+# Shift paths are timed too, so that scan stitching gets its hold repair.
+proc timing_repair_constraints {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Hold repair may use the kit's delay cells, which the platform keeps from
+# logic, and must leave setup as it is.
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin 0
+  set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+}
+
+proc report_hold {stage} {
+  set file [open $::build/$stage.timing.rpt a]
+  foreach corner $::corners {
+    puts $file [format "%s hold %s wns %.1f ps" $stage $corner [sta::worst_slack -min -scene $corner]]
+  }
+  close $file
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $::build/$stage.hold.rpt
+}
