@@ -257,8 +257,9 @@ request claimed while the ring domain is in reset, or in flight when the
 ring reset is asserted, is dropped without a response. A write in flight
 when the core or ring reset is asserted may or may not take effect. The
 access to a core register takes place in one ``core_clk`` cycle between
-the claim and the response, and registers written by one request are seen
-by every descriptor that reaches them after that cycle.
+the claim and the response, or between the claim and the end of the reset
+for a request that is dropped, and registers written by one request are
+seen by every descriptor that reaches them after that cycle.
 
 Partition registers (stations 1 to 8)
 -------------------------------------
@@ -514,6 +515,13 @@ Requests that meet
      - the load wins and that cycle's increment is lost
    * - a statistics read while the counter counts
      - either value is returned, and the ``_HI`` word is the one captured
+       with it
+   * - a ``MON_QUEUE`` write while descriptors pass, also one that a
+       ring reset drops after its access
+     - descriptors are monitored under the new queue from the access cycle
+       on. Which queue applies to the descriptors near that cycle is free.
+   * - a ``MON_PEAK_LO`` read in the cycle of a monitor load
+     - either row is returned, and ``MON_PEAK_HI`` is the half captured
        with it
    * - a credit returned in the cycle of a notification
      - both count, so the partition's credit count is unchanged
