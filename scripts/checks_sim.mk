@@ -2,6 +2,7 @@ CHECKS_SIM := $(FLOW_BUILD)/checks-sim
 PORT_NETLIST ?= $(FLOW_BUILD)/signoff/cng_port/layout/final.v
 TOP_NETLIST ?= $(FLOW_BUILD)/signoff/cng_top/layout/final.v
 SCAN_FLUSH := $(FLOW_PROJECT)/scripts/scan_flush.py
+FOUR_STATE := $(FLOW_PROJECT)/scripts/four_state.py
 
 # scan shift through every chain of both levels
 scan-flush:
@@ -22,4 +23,27 @@ scan-flush-test:
 	  echo "scan-flush-test: not exactly one chain fails to flush"; exit 1; fi; \
 	echo "scan-flush-test: the damaged chain fails and the others flush"
 
-.PHONY: scan-flush scan-flush-test
+# no unknown control output after the minimum resets
+four-state:
+	$(FOUR_STATE) --out $(CHECKS_SIM)/four_state
+
+# Each damaged copy of the RTL must fail with an unknown value at the output
+# named after it.
+FOUR_STATE_CASES := fifo_count_reset:cng_fb_fifo.sv:" fb_valid" notify_clear:cng_pacing.sv:" u_port0.fb_valid"
+four-state-test:
+	@for case in $(FOUR_STATE_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; file=$${rest%%:*}; dir=$(CHECKS_SIM)/four_state_$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(FLOW_PROJECT)/rtl $$dir/; \
+	  sed -i -f $(FLOW_PROJECT)/tests/cases/four_state/$$name.sed $$dir/rtl/$$file; \
+	  if cmp -s $(FLOW_PROJECT)/rtl/$$file $$dir/rtl/$$file; then echo "four-state-test: $$name was not applied"; exit 1; fi; \
+	  { $(FOUR_STATE) --out $$dir/run --root $$dir > $$dir/result.txt; echo "exit $$?" >> $$dir/result.txt; } & \
+	done; \
+	wait; \
+	for case in $(FOUR_STATE_CASES); do \
+	  name=$${case%%:*}; expected=$${case##*:}; result=$(CHECKS_SIM)/four_state_$$name/result.txt; \
+	  if ! grep -q "^exit 1$$" $$result; then echo "four-state-test: $$name did not fail the check"; tail -5 $$result; exit 1; fi; \
+	  grep -q "^X: .*$$expected = " $$result || { echo "four-state-test: $$name failed for another reason"; head -20 $$result; exit 1; }; \
+	  echo "four-state-test: $$name fails with$$expected unknown"; \
+	done
+
+.PHONY: scan-flush scan-flush-test four-state four-state-test
