@@ -32,7 +32,7 @@ pictures: $(cng_top_BUILD)/placed.odb $(cng_port_BUILD)/placed.odb
 .PHONY: pictures
 
 include scripts/checks.mk
--include scripts/checks_sim.mk
+include scripts/checks_sim.mk
 
 # the bump array for the top's drop analysis, from its power grid
 bumps: $(cng_top_BUILD)/floorplan.odb

@@ -34,6 +34,11 @@ timing_repair_constraints
 estimate_parasitics -placement
 report_stage cts_unrepaired
 
+# The scan enable is live from here on, and gets its buffer tree while the
+# parasitics are still estimates: repeaters on it after global routing each
+# route again.
+repair_design
+
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 adopt_fenced_cells

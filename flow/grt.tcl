@@ -11,16 +11,19 @@ timing_repair_constraints
 restrict_cells
 set_wire_parasitics
 
-set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build/grt.congestion.rpt -verbose
 
-# repair on global-route parasitics, the routes following incrementally
+# Repair runs on global-route parasitics, and only the nets that
+# legalization moves are routed again.
 estimate_parasitics -global_routing
 report_stage grt_unrepaired
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
+global_route -start_incremental
 adopt_fenced_cells
 detailed_placement -max_displacement $legalize_displacement
 global_route -end_incremental -congestion_report_file $build/grt.congestion_repair.rpt

@@ -10,5 +10,7 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set hold_margin 5
 
 # routing and fill
-set routing_adjustment 0.25
+# Horizontal wires cross the SRAM columns on M6 alone, over open space with
+# no pins, where the detailed router can use nearly every track.
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.05}
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
