@@ -82,6 +82,9 @@ $$($(1)_BUILD)/grt.stamp: flow-always
 $$($(1)_BUILD)/route.stamp: flow-always
 	$$(call stamp,$$($(1)_BUILD)/grt.odb $$(FLOW)/route.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
 
+$$($(1)_BUILD)/fill.stamp: flow-always
+	$$(call stamp,$$($(1)_BUILD)/routed.odb $$(FLOW)/fill.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+
 $$($(1)_BUILD)/gds.stamp: flow-always
 	$$(call stamp,$$($(1)_BUILD)/final.def $$($(1)_GDS_IN) $$(FLOW)/gds.sh,)
 
@@ -91,8 +94,11 @@ $$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/placed.odb $$($(1)_BUILD)/cts.stamp
 $$($(1)_BUILD)/grt.odb: $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/grt.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/grt.tcl > $$($(1)_BUILD)/grt.log 2>&1 || { tail -20 $$($(1)_BUILD)/grt.log; exit 1; }
 
-$$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def &: $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/route.stamp
+$$($(1)_BUILD)/routed.odb: $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/route.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/route.tcl > $$($(1)_BUILD)/route.log 2>&1 || { tail -20 $$($(1)_BUILD)/route.log; exit 1; }
+
+$$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def &: $$($(1)_BUILD)/routed.odb $$($(1)_BUILD)/fill.stamp
+	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/fill.tcl > $$($(1)_BUILD)/fill.log 2>&1 || { tail -20 $$($(1)_BUILD)/fill.log; exit 1; }
 	ODB=$$($(1)_BUILD)/final.odb PNG=$$($(1)_BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $$(FLOW)/image.tcl > $$($(1)_BUILD)/image.log 2>&1
 
 $$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.def $$($(1)_GDS_IN) $$($(1)_BUILD)/gds.stamp
@@ -119,7 +125,7 @@ $(1)-gplace: $$($(1)_BUILD)/gplace.odb
 $(1)-place: $$($(1)_BUILD)/placed.odb
 $(1)-cts: $$($(1)_BUILD)/cts.odb
 $(1)-grt: $$($(1)_BUILD)/grt.odb
-$(1)-route: $$($(1)_BUILD)/final.odb
+$(1)-route: $$($(1)_BUILD)/routed.odb
 $(1)-final: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.gds
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-ci-check $(1)-floorplan-check
 endef

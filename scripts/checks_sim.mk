@@ -5,8 +5,12 @@ SCAN_FLUSH := $(FLOW_PROJECT)/scripts/scan_flush.py
 FOUR_STATE := $(FLOW_PROJECT)/scripts/four_state.py
 
 # scan shift through every chain of both levels
-scan-flush:
+scan-flush: scan-flush-cng_port scan-flush-cng_top
+
+scan-flush-cng_port:
 	$(SCAN_FLUSH) --out $(CHECKS_SIM)/scan_flush/cng_port cng_port $(PORT_NETLIST)
+
+scan-flush-cng_top:
 	$(SCAN_FLUSH) --out $(CHECKS_SIM)/scan_flush/cng_top cng_top $(TOP_NETLIST) $(PORT_NETLIST)
 
 # One scan flop with its scan enable tied low must stop its own chain, and
@@ -46,4 +50,4 @@ four-state-test:
 	  echo "four-state-test: $$name fails with$$expected unknown"; \
 	done
 
-.PHONY: scan-flush scan-flush-test four-state four-state-test
+.PHONY: scan-flush scan-flush-cng_port scan-flush-cng_top scan-flush-test four-state four-state-test

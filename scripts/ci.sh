@@ -57,11 +57,22 @@ flow_group() {
   step port_place make cng_port-place THREADS=4
   step floorplan_check make floorplan-check THREADS=4
   step floorplan_check_bad_case make floorplan-check-test THREADS=4
+  step port_placed_netlist placed_netlist
+  step port_scan_flush make scan-flush-cng_port PORT_NETLIST=build/ci/cng_port.placed.v
+  step port_scan_flush_bad_case make scan-flush-test PORT_NETLIST=build/ci/cng_port.placed.v
+}
+
+# the placed partition's netlist, scan chains stitched, for the shift simulation
+placed_netlist() {
+  echo "read_db build/cng_port/placed.odb; write_verilog build/ci/cng_port.placed.v" >build/ci/placed_netlist.tcl
+  openroad -no_init -exit build/ci/placed_netlist.tcl
 }
 
 formal_group() {
   step formal make formal
   step formal_bad_case formal_bad_case
+  step four_state make four-state
+  step four_state_bad_cases make four-state-test
 }
 
 function_group &
