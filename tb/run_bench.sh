@@ -1,25 +1,25 @@
 #!/usr/bin/env bash
 # Build the top-level testbench with Verilator and run some or all of its runs.
-# usage: tb/run_bench.sh [--seed N] [--random-start] [test ...]
+# usage: tb/run_bench.sh [--seed N] [--random-start] [--build DIR] [test ...]
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 build=build/tb
-mkdir -p "$build"
-
 seed=1
 plusargs=()
 options=()
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
     --seed) seed=$2; shift 2 ;;
+    --build) build=$2; shift 2 ;;
     --random-start) plusargs+=(+verilator+rand+reset+2 "+verilator+seed+$((seed * 7 + 1))"); options+=(--no-assert); shift ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
 done
 tests=("$@")
+mkdir -p "$build"
 if [[ ${#tests[@]} -eq 0 ]]; then
-  tests=(workload core_reset ring_reset reset_sweep cleared idle_windows credits profile_rewrite marking ring)
+  tests=(workload core_reset ring_reset reset_sweep cleared idle_windows credits profile_rewrite marking ring registers)
 fi
 
 # The kit's clock gate model relies on a UDP and on the specify block to drive
