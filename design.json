@@ -75,7 +75,8 @@
    "+test=credits +seed=1",
    "+test=profile_rewrite +seed=1",
    "+test=marking +seed=1",
-   "+test=ring +seed=1"
+   "+test=ring +seed=1",
+   "+test=registers +seed=1"
   ]
  },
  "spec": "doc/plan.rst",

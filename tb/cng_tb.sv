@@ -184,7 +184,7 @@ module cng_tb;
   scripted_t script [PORTS][$];
 
   // window schedule: busy over a range of queues until a window, idle until
-  // a window, or a burst of packets once a window is reached
+  // a window, or a burst of packets that starts lead cycles before a window
   typedef enum int {PHASE_BUSY, PHASE_IDLE, PHASE_BURST} phase_kind_t;
 
   typedef struct {
@@ -197,6 +197,7 @@ module cng_tb;
     int          depth;
     int          sojourn_ns;
     logic [15:0] flow_hash;
+    int          lead;
   } phase_t;
 
   phase_t schedule [PORTS][$];
@@ -404,7 +405,7 @@ module cng_tb;
   endfunction
 
   function automatic phase_t phase(phase_kind_t kind, longint window, int queue, int queues = 1, int count = 1,
-                                   int length = 1500, int depth = 100, int sojourn_ns = 500);
+                                   int length = 1500, int depth = 100, int sojourn_ns = 500, int lead = 0);
     phase_t value;
     value.kind = kind;
     value.window = window;
@@ -415,19 +416,24 @@ module cng_tb;
     value.depth = depth;
     value.sojourn_ns = sojourn_ns;
     value.flow_hash = 16'(random.below(65536));
+    value.lead = lead;
     return value;
   endfunction
 
   function automatic bit scheduled(int p, logic [31:0] stamp, output descriptor_t d);
     longint window;
+    longint ahead;
     phase_t current;
     d = '0;
     window = longint'(stamp >> model[p].window_exp);
     while (schedule[p].size() > 0) begin
       current = schedule[p][0];
+      ahead = window;
+      if (current.lead > 0 && !tod_frozen)
+        ahead = longint'(hub.stamp(cycle - release_cycle + current.lead) >> model[p].window_exp);
       if (current.kind == PHASE_IDLE && window < current.window)
         return 1'b0;
-      if (current.kind == PHASE_BURST && window < current.window)
+      if (current.kind == PHASE_BURST && ahead < current.window)
         return 1'b0;
       if (current.kind == PHASE_BUSY && window >= current.window || current.kind == PHASE_IDLE) begin
         void'(schedule[p].pop_front());
@@ -808,6 +814,15 @@ module cng_tb;
       @(posedge core_clk);
   endtask
 
+  // until the next descriptor is stamped in a new window of 2^exponent ns
+  task automatic wait_window(int exponent);
+    longint window;
+    do begin
+      @(posedge core_clk);
+      window = longint'(hub.stamp(cycle - release_cycle) >> exponent);
+    end while (longint'(hub.stamp(cycle - release_cycle + 1) >> exponent) == window);
+  endtask
+
   task automatic wait_ring(int count);
     repeat (count)
       @(posedge ring_clk);
@@ -973,6 +988,7 @@ module cng_tb;
 
   task automatic run_workload();
     power_on();
+    stretch_core_clock(1'b1);
     for (int p = 0; p < PORTS; p++) begin
       program_general(p);
       if (p < 4) begin
@@ -981,6 +997,7 @@ module cng_tb;
       end
       mixed_traffic(p, 1000);
     end
+    stretch_core_clock(1'b0);
     fb_ready_per_mille = 900;
     all_traffic(1'b1);
     wait_cycles(LATENCY + 2);
@@ -1067,8 +1084,10 @@ module cng_tb;
     bit answered;
 
     power_on();
-    for (int p = 0; p < 4; p++)
+    stretch_core_clock(1'b1);
+    for (int p = 0; p < PORTS; p++)
       program_general(p);
+    stretch_core_clock(1'b0);
     for (int p = 0; p < PORTS; p++)
       mixed_traffic(p, 800);
     fb_ready_per_mille = 850;
@@ -1097,10 +1116,12 @@ module cng_tb;
     note("core reset at minimum length");
     all_traffic(1'b0);
     wait_cycles(LATENCY + 20);
-    for (int p = 0; p < 4; p++) begin
+    stretch_core_clock(1'b1);
+    for (int p = 0; p < PORTS; p++) begin
       write_profile(p, 0, marking_profile(random.range(0, 800), random.range(0, 4), random.range(50, 255), random.range(0, 30)));
       reg_write(p + 1, 12'h001, 32'(random.range(8, 12)));
     end
+    stretch_core_clock(1'b0);
     all_traffic(1'b1);
     wait_cycles(random.range(300, 600));
     fork
@@ -1149,8 +1170,10 @@ module cng_tb;
     logic [6:0] value;
 
     power_on();
+    stretch_core_clock(1'b1);
     for (int p = 0; p < 4; p++)
       program_general(p);
+    stretch_core_clock(1'b0);
     for (int p = 0; p < PORTS; p++)
       mixed_traffic(p, 900);
     fb_ready_per_mille = 900;
@@ -1260,6 +1283,7 @@ module cng_tb;
 
     // a random start: registers, SRAM rows and buckets all written
     power_on();
+    stretch_core_clock(1'b1);
     eager = marking_profile(0, 0, 255, 16'hFFFF);
     for (int p = 0; p < PORTS; p++) begin
       write_profile(p, 0, eager);
@@ -1268,6 +1292,7 @@ module cng_tb;
       for (int q = 0; q < 128; q += 3)
         traffic[p].add_queue(q, 1, 24, 0, 3000, 200);
     end
+    stretch_core_clock(1'b0);
     all_traffic(1'b1);
     wait_cycles(1500);
     fork
@@ -1281,8 +1306,10 @@ module cng_tb;
 
     // the first descriptor to every queue and every bucket
     wait_ring(6);
+    stretch_core_clock(1'b1);
     for (int p = 0; p < PORTS; p++)
       write_profile(p, 0, eager);
+    stretch_core_clock(1'b0);
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 256; i++) begin
         scripted_t entry;
@@ -1307,6 +1334,31 @@ module cng_tb;
       reg_check(p + 1, 12'h024);
       reg_check(p + 1, 12'h026);
     end
+
+    // Every bucket is due again. Notifications of one bucket 1 to 6 cycles
+    // apart, with the other bucket of its row in between, are paced by the
+    // state that the first one wrote.
+    stretch_core_clock(1'b1);
+    for (int p = 0; p < PORTS; p++)
+      write_profile(p, 0, marking_profile(0, 0, 255, 1));
+    stretch_core_clock(1'b0);
+    for (int p = 0; p < PORTS; p++)
+      for (int gap = 1; gap <= 6; gap++) begin
+        logic [7:0] bucket;
+        bucket = 8'(random.below(256));
+        for (int step = 0; step <= gap + 3; step++) begin
+          scripted_t entry;
+          logic [7:0] other;
+          other = 8'(random.below(256));
+          entry = scripted(7'(random.below(128)), 16'h0800, random.range(0, 2000));
+          entry.valid = step == 0 || step == gap || step == gap + 1 || step == gap + 3;
+          entry.desc.flow_hash = {other, ((step == gap + 1) ? bucket ^ 8'd1 : bucket) ^ other};
+          script[p].push_back(entry);
+        end
+        repeat (40)
+          script[p].push_back('{valid: 1'b0, desc: '0, sojourn_ns: 0});
+      end
+    drain();
   endtask
 
   task automatic load_frozen_time(longint window);
@@ -1323,30 +1375,50 @@ module cng_tb;
   task automatic run_idle_windows();
     longint start;
     longint last;
+    longint boundary;
+    longint high [4];
 
     power_on();
+    stretch_core_clock(1'b1);
     for (int p = 0; p < PORTS; p++) begin
       reg_write(p + 1, 12'h001, 32'd8);
       reg_write(p + 1, 12'h010, 32'd232);
+      reg_write(p + 1, 12'h017, 32'hFFFF);
       if (p < 4)
         write_profile(p, 0, make_profile(.fold_weight(p)));
     end
 
-    // Averages below 256 rise and fall, and the level shows them whole, so
-    // the rounding of every fold and decay is seen.
-    for (int p = 4; p < PORTS; p++) begin
+    // Averages of a few hundred rise and fall, and the level shows those
+    // below 256 whole, so the rounding of every fold and decay is seen. Each
+    // fold weight is used on two partitions, and every third window is idle.
+    for (int p = 0; p < PORTS; p++) begin
       reg_write(p + 1, 12'h013, 32'd14);
       reg_write(p + 1, 12'h131, 32'd1);
-      write_profile(p, 1, make_profile(.utilization_target(0), .max_level(255), .fold_weight(p - 4)));
+      write_profile(p, 1, make_profile(.utilization_target(0), .max_level(255), .fold_weight((p + 1 - p / 4) % 4)));
       traffic[p].clear();
+      traffic[p].length_high = 150;
       traffic[p].add_queue(7'h31, 1, 8, 0, 100, 10);
     end
-    for (int window = 0; window < 12; window++) begin
-      for (int p = 4; p < PORTS; p++) begin
-        traffic[p].rate = random.range(20, 500);
+    stretch_core_clock(1'b0);
+    for (int window = 0; window < 16; window++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        traffic[p].rate = ((window + p) % 3 == 2) ? 0 : random.range(60, 250);
         traffic_on[p] = 1'b1;
       end
-      wait_cycles(272);
+      wait_window(8);
+    end
+    drain();
+
+    // window closes on rows forwarded from 1, 2, 3 and 4 cycles back, the
+    // first on a row whose window opened one cycle before
+    boundary = longint'(hub.stamp(cycle - release_cycle) >> 8) + 3;
+    for (int p = 0; p < PORTS; p++) begin
+      schedule[p].push_back(phase(PHASE_BURST, boundary, 7'h31, 1, 2, random.range(64, 300), 40, 200, 1));
+      schedule[p].push_back(phase(PHASE_BURST, boundary + 1, 7'h31, 1, 4, random.range(64, 300), 60, 300, 3));
+      for (int gap = 2; gap <= 4; gap++) begin
+        schedule[p].push_back(phase(PHASE_BURST, boundary + gap, 7'h31, 1, 1, random.range(64, 300), 20 * gap, 100, gap));
+        schedule[p].push_back(phase(PHASE_BURST, boundary + gap, 7'h31, 1, 1, random.range(64, 300), 10 * gap, 400));
+      end
     end
     drain();
 
@@ -1363,7 +1435,20 @@ module cng_tb;
     end
     drain();
 
-    // frozen time: idle for 100, 255 and 256 windows, and a load backwards
+    // the line time of a window saturating on rows forwarded from one and
+    // from three cycles back, then the closes of those windows
+    start = longint'(hub.stamp(cycle - release_cycle) >> 8) + 2;
+    for (int p = 0; p < PORTS; p++) begin
+      schedule[p].push_back(phase(PHASE_BURST, start, 7'h70, 1, 72, 16383, 3000, 900));
+      schedule[p].push_back(phase(PHASE_BURST, start + 1, 7'h74, 3, 216, 16383, 2000, 700));
+      schedule[p].push_back(phase(PHASE_BURST, start + 2, 7'h70, 1, 1, 200, 100, 100));
+      schedule[p].push_back(phase(PHASE_BURST, start + 2, 7'h74, 3, 3, 200, 100, 100));
+    end
+    drain();
+
+    // Frozen time: idle for 100, 255 and 256 windows, and a load backwards.
+    // The time of day stands still, so the core clock is stretched.
+    stretch_core_clock(1'b1);
     reg_write(0, 12'h004, 32'h0);
     reg_write(0, 12'h005, 32'h0);
     load_frozen_time(last + 101);
@@ -1382,10 +1467,24 @@ module cng_tb;
     for (int p = 0; p < PORTS; p++)
       schedule[p].push_back(phase(PHASE_BURST, last - 3, 6));
     drain();
+
+    // window numbers with every tag bit high in one and low in another, each
+    // followed by the next window, and each queue of a burst repeating 1 to 6
+    // cycles apart
+    high = '{longint'(20'hAAAAA), longint'(20'hAAAAB), longint'(20'h55555), longint'(20'h55556)};
+    foreach (high[i]) begin
+      load_frozen_time(high[i]);
+      for (int p = 0; p < PORTS; p++)
+        for (int spacing = 1; spacing <= 6; spacing++)
+          schedule[p].push_back(phase(PHASE_BURST, high[i], 16 * spacing, spacing, 4 * spacing, random.range(64, 1500),
+                                      random.range(1, 65535), 400));
+      drain();
+    end
   endtask
 
   task automatic run_credits();
     power_on();
+    stretch_core_clock(1'b1);
     for (int p = 0; p < PORTS; p++) begin
       write_profile(p, 0, marking_profile(0, 3, 255, 48));
       traffic[p].clear();
@@ -1393,6 +1492,7 @@ module cng_tb;
       traffic[p].add_queue(7'h05, 3, 120, 1000, 2000, 50);
       traffic[p].add_queue(7'h44, 2, 80, 800, 2000, 50);
     end
+    stretch_core_clock(1'b0);
     all_traffic(1'b1);
     wait_cycles(300);
     fb_ready_low = 1'b1;
@@ -1660,6 +1760,7 @@ module cng_tb;
     int values [$];
 
     power_on();
+    stretch_core_clock(1'b1);
 
     // reset values, and the register map of one partition
     for (int p = 0; p < PORTS; p += 7)
@@ -1783,34 +1884,59 @@ module cng_tb;
 
     // Back-to-back accesses to partition 0. The node's wait for ack to fall
     // shows at the ports only when the core clock is so slow that ack is
-    // still high when the next request comes round the chain. The register
-    // checks that follow run on a stretched core clock, which costs the
-    // simulation fewer clock edges per access.
+    // still high when the next request comes round the chain.
+    stretch_core_clock(1'b0);
     access_sequence(1);
     set_core_period(SLOW_CORE_PS);
     access_sequence(1);
-    set_core_period(STRETCHED_CORE_PS);
-    check_profile_registers(0);
-    write_queue_map(0);
-    set_core_period(int'(core_period_ns * 1000.0));
-    for (int q = 0; q < 128; q++) begin
-      script[0].push_back(scripted(7'(q), random.range(16'h4000, 16'hFFFF), random.range(0, 20000)));
-      script[0].push_back(scripted(7'(127 - q), random.range(0, 16'h4000), random.range(0, 20000)));
+  endtask
+
+  // Every partition's register file on the stretched core clock, then every
+  // queue in two windows, so that its level shows its profile and its
+  // telemetry the closed window.
+  task automatic run_registers();
+    longint window;
+
+    power_on();
+    stretch_core_clock(1'b1);
+    for (int p = 0; p < PORTS; p++)
+      check_registers(p);
+    window = longint'(hub.stamp(cycle - release_cycle) >> 8) + 2;
+    for (int p = 0; p < PORTS; p++) begin
+      schedule[p].push_back(phase(PHASE_BURST, window, 0, 128, 128, random.range(64, 1500),
+                                  random.range(16'h4000, 16'hFFFF), random.range(0, 20000)));
+      schedule[p].push_back(phase(PHASE_BURST, window + 1, 0, 128, 128, random.range(64, 1500),
+                                  random.range(16'h4000, 16'hFFFF), random.range(0, 20000)));
     end
     drain();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(p + 1, 12'h004);
+      reg_check(p + 1, 12'h005);
+    end
 
-    // a later write must leave queue 127, the last one written, alone
-    set_core_period(STRETCHED_CORE_PS);
-    reg_write(1, 12'h120, 32'd0);
-    reg_check(1, 12'h120);
-    reg_check(1, 12'h17F);
-    reg_check(1, 12'h022);
+    // every station answers status 2 while its core domain is in reset,
+    // and every queue map is back at its reset value after it
+    start_core_reset(CORE_RESET_MIN);
+    wait_cycles(8);
+    for (int station = 0; station <= PORTS; station++)
+      reg_check(station, 12'h001);
+    wait (core_rst_n);
+    wait_ring(5);
+    for (int p = 0; p < PORTS; p++)
+      reg_check(p + 1, 12'h17F);
   endtask
 
   task automatic set_core_period(int period_ps);
     @(posedge core_clk);
     core_period_ps = period_ps;
     wait_cycles(4);
+  endtask
+
+  // Registers are set up on a stretched core clock, which costs the
+  // simulation fewer clock edges per access. The time of day counts cycles,
+  // so it stays known.
+  task automatic stretch_core_clock(bit stretched);
+    set_core_period(stretched ? STRETCHED_CORE_PS : int'(core_period_ns * 1000.0));
   endtask
 
   // writes and reads that alternate in status and data
@@ -1834,39 +1960,79 @@ module cng_tb;
     return value;
   endfunction
 
-  task automatic check_profile_words(int p, int index);
-    for (int word = 0; word < 3; word++)
-      reg_check(p + 1, 12'h200 + 12'(4 * index + word));
-  endtask
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } access_t;
 
-  task automatic check_profile_registers(int p);
+  function automatic void add_access(ref access_t list [$], input bit write, input logic [11:0] address,
+                                     input logic [31:0] data = 32'h0);
+    list.push_back('{write: write, address: address, data: data});
+  endfunction
+
+  // One partition's register file as a list of accesses. Verilator compiles
+  // every call of a timed task apart, so the list goes through one call site
+  // to keep the build short. Profile words 0 and 1 only stage, also when
+  // written through another profile, so profile 6 keeps its words until its
+  // word 2 is written. Every queue map entry moves off profile 0 and only
+  // queue 127, written last, takes profile 7, so a write that misses its
+  // entry or also lands in another shows in the traffic that follows. So
+  // does a read that changes an entry.
+  function automatic void register_accesses(int p, ref access_t list [$]);
     profile_t value;
-    for (int index = 0; index < NUM_PROFILES; index++)
-      write_profile(p, index, distinct_profile(index));
-    for (int index = 0; index < NUM_PROFILES; index++)
-      check_profile_words(p, index);
-
-    // words 0 and 1 only stage, also when written through another profile
+    logic [11:0] unmapped [$];
+    logic [11:0] read_only [$];
+    for (int index = 0; index < NUM_PROFILES; index++) begin
+      value = distinct_profile(index);
+      for (int word = 0; word < 3; word++)
+        add_access(list, 1'b1, 12'h200 + 12'(4 * index + word), profile_word(value, word));
+    end
     value = distinct_profile(6);
-    reg_write(p + 1, 12'h218, profile_word(value, 0));
-    check_profile_words(p, 6);
-    reg_write(p + 1, 12'h20D, profile_word(value, 1));
-    check_profile_words(p, 6);
-    reg_check(p + 1, 12'h20D);
-    reg_write(p + 1, 12'h21A, profile_word(value, 2));
-    check_profile_words(p, 6);
-    for (int index = 0; index < NUM_PROFILES; index++)
-      if (index != 6)
-        reg_check(p + 1, 12'h200 + 12'(4 * index + index % 3));
-  endtask
+    add_access(list, 1'b1, 12'h218, profile_word(value, 0));
+    add_access(list, 1'b1, 12'h20D, profile_word(value, 1));
+    for (int word = 0; word < 3; word++)
+      add_access(list, 1'b0, 12'h218 + 12'(word));
+    add_access(list, 1'b0, 12'h20D);
+    add_access(list, 1'b1, 12'h21A, profile_word(value, 2));
+    for (int address = 12'h200; address < 12'h200 + 4 * NUM_PROFILES; address++)
+      if (address % 4 != 3)
+        add_access(list, 1'b0, 12'(address));
 
-  // Every entry moves off profile 0 and only queue 127, written last, takes
-  // profile 7, so a write that misses its entry or also lands in another shows.
-  task automatic write_queue_map(int p);
     for (int q = 0; q < 128; q++)
-      reg_write(p + 1, 12'h100 + 12'(q), (q == 127) ? 32'd7 : 32'(1 + (5 * q + q / 6) % 6));
-    for (int i = 0; i < 16; i++)
-      reg_check(p + 1, 12'h100 + 12'(8 * i + i % 8));
+      add_access(list, 1'b1, 12'h100 + 12'(q), (q == 127) ? 32'd7 : 32'(1 + (5 * q + q / 6) % 6));
+    for (int q = 0; q < 128; q++)
+      add_access(list, 1'b0, 12'h100 + 12'(q));
+
+    for (int b = 0; b < 8; b++)
+      add_access(list, 1'b1, 12'h010 + 12'(b), 32'(random.range(2000, 20000)));
+    add_access(list, 1'b0, 12'h010 + 12'(p));
+    add_access(list, 1'b1, 12'h001, 32'd8);
+    add_access(list, 1'b1, 12'h002, random.word());
+    add_access(list, 1'b1, 12'h003, 32'(random.below(128)));
+
+    unmapped = '{12'h006, 12'h00F, 12'h018, 12'h01F, 12'h028, 12'h0FF, 12'h180, 12'h1FF, 12'h203, 12'h220,
+                 12'h2FF, 12'h301, 12'h802, 12'hFFF};
+    read_only = '{12'h000, 12'h004, 12'h005, 12'h020, 12'h021, 12'h022, 12'h023, 12'h024, 12'h025, 12'h026,
+                  12'h027};
+    for (int i = 0; i < 2; i++) begin
+      add_access(list, 1'b0, unmapped[(2 * p + i) % unmapped.size()]);
+      add_access(list, 1'b1, unmapped[(2 * p + i + 5) % unmapped.size()], random.word());
+      add_access(list, 1'b1, read_only[(2 * p + i) % read_only.size()], random.word());
+    end
+    add_access(list, 1'b1, 12'h001, 32'(random.range(13, 15)));
+    add_access(list, 1'b1, 12'h100 + 12'(random.below(128)), 32'(random.range(8, 31)));
+    add_access(list, 1'b0, 12'h001);
+  endfunction
+
+  task automatic check_registers(int p);
+    access_t list [$];
+    register_accesses(p, list);
+    foreach (list[i])
+      if (list[i].write)
+        reg_write(p + 1, list[i].address, list[i].data);
+      else
+        reg_check(p + 1, list[i].address);
   endtask
 
   task automatic finish_bench();
@@ -1944,6 +2110,7 @@ module cng_tb;
       "profile_rewrite": run_profile_rewrite();
       "marking": run_marking();
       "ring": run_ring();
+      "registers": run_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
