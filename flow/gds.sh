@@ -22,6 +22,6 @@ done
 
 # The SRAM's kit view has no layout.
 GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name="$BLOCK" -rd in_def="$BUILD/final.def" \
-  -rd in_files="${gds[*]}" -rd seal_file="" -rd out_file="$BUILD/final.gds.new" \
+  -rd in_files="${gds[*]}" -rd seal_file="" -rd out_file="$BUILD/final.partial.gds" \
   -rd tech_file="$BUILD/klayout.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
-mv "$BUILD/final.gds.new" "$BUILD/final.gds"
+mv "$BUILD/final.partial.gds" "$BUILD/final.gds"
