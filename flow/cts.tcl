@@ -10,6 +10,8 @@ restrict_cells
 set_wire_parasitics
 set_wire_rc -clock -layer M5
 
+buffer_bare_ports $port_buffer
+
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the flops. Their clock pins leave the net now and join the nearest
 # leaf of the register tree afterwards.

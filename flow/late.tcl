@@ -80,3 +80,37 @@ proc report_hold {stage} {
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $::build/$stage.hold.rpt
 }
+
+# Every port that switches must meet a buffer or an inverter, never logic
+# or a register.
+proc is_logic {inst} {
+  return [expr {![regexp {^(BUF|HB|INV|CKINV|TIE)} [[$inst getMaster] getName]]}]
+}
+
+proc buffer_bare_ports {cell} {
+  set count 0
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {[$bterm getSigType] in {POWER GROUND CLOCK} || [sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    set pins {}
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        set bare [expr {$bare || [is_logic [$iterm getInst]]}]
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      set bare [expr {$driver ne "NULL" && [is_logic [$driver getInst]]}]
+      set pins [list -load_pins $port]
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] {*}$pins \
+        -buffer_name port_buffer_$count -net_name port_net_$count
+      incr count
+    }
+  }
+  puts "ports: $count buffers added"
+}

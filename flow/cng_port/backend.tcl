@@ -1,16 +1,20 @@
+# ports
+set port_buffer BUFx2_ASAP7_75t_L
+
 # clock tree
 set macro_clock_pins {rclk wclk}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+# Leaf nets of 20 sinks over 40 um gave clock pins up to 240 ps of slew at
+# TT after routing, against 60 ps.
+set clock_cluster_size 10
+set clock_cluster_diameter 15
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 # Flat timing reads hold inside a partition a few picoseconds worse than the
 # partition alone, so the margin covers it.
-set hold_margin 5
+set hold_margin 10
 
-# routing and fill
+# routing
 # Horizontal wires cross the SRAM columns on M6 alone, over open space with
 # no pins, where the detailed router can use nearly every track.
 set routing_adjustment {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.05}
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
