@@ -518,3 +518,12 @@ ECO keeps the partition outline, pins, SRAM placement and latency, replaces
 every banned instance and then repairs timing and electrical misses at the
 new capacitance. The signed design keeps setup margin at SS and free area
 near the critical logic for it.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 46e0b7a. Any later change to ``rtl/`` must
+be justified by a sign-off report, a review finding or a failing test, and
+its commit message and run record must name that report, finding or test.
+From the freeze on, line and branch coverage are part of the landing
+suite at both levels.

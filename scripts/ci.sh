@@ -44,8 +44,8 @@ formal_bad_case() {
 
 function_group() {
   step lock signoff lock
-  step port_function signoff_run signoff/cng_port.toml --only lock,design,bench,mutants --out build/ci/port_function -j 3
-  step top_function signoff_run signoff/cng_top.toml --only lock,design,bench,mutants --out build/ci/top_function -j 3
+  step port_function signoff_run signoff/cng_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port_function -j 3
+  step top_function signoff_run signoff/cng_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j 3
 }
 
 flow_group() {
