@@ -2,10 +2,13 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is setup at SS (0.63 V, 100 C)
-with 5% OCV, 28 ps of uncertainty, ideal clocks and estimated wire
-parasitics, after the stage named. Hold, overflow and DRC are not measured
-before routing. Area is the placed standard-cell area without the macros.
-Every figure that rests on the SRAM's typical-only Liberty is an estimate.
+with 5% OCV and 28 ps of uncertainty after the stage named: with ideal
+clocks and estimated wire parasitics up to placement, propagated clocks and
+estimated parasitics at the clock tree and global route, and sign-off's
+extracted parasitics where the stage is sign-off. Hold is the worst at FF.
+Overflow is global routing's, DRC the detailed router's count. Area is the
+standard-cell area without the macros. Every figure that rests on the
+SRAM's typical-only Liberty is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +57,25 @@ Every figure that rests on the SRAM's typical-only Liberty is an estimate.
      - not routed
      - 4,308
      - 003-top-placement
+   * - 004
+     - 632dcfe
+     - ``cng_port``
+     - global route
+     - +19.5
+     - 0
+     - +4.7
+     - 0 (251 at the first attempt)
+     - not routed
+     -
+     - 004-partition-clock-tree
+   * - 005
+     - 1bb0253
+     - ``cng_port``
+     - sign-off, FAIL
+     - +27.0
+     - 0
+     - -5.4
+     - 0
+     - 0
+     - 5,027
+     - 005-partition-first-signoff
