@@ -118,6 +118,8 @@ package cng_model_pkg;
     logic [6:0]  mon_queue;
     logic [63:0] mon_peak;
     logic [31:0] mon_peak_high;
+    bit          mon_known;
+    bit          mon_high_known;
     logic [15:0] recip [8];
     logic [4:0]  qmap [128];
     profile_t    profile [NUM_PROFILES];
@@ -174,6 +176,8 @@ package cng_model_pkg;
       mon_queue = 7'd0;
       mon_peak = 64'h0;
       mon_peak_high = 32'h0;
+      mon_known = 1'b1;
+      mon_high_known = 1'b1;
       staging = {profile_word(PROFILE_RESET, 1), profile_word(PROFILE_RESET, 0)};
       foreach (recip[b])
         recip[b] = RECIP_RESET;
@@ -289,8 +293,10 @@ package cng_model_pkg;
       qstate[d.queue] = row;
       peak[d.queue] = rows_peak;
       last_write[d.queue] = cycle;
-      if (d.queue == mon_queue)
+      if (d.queue == mon_queue) begin
         mon_peak = 64'(rows_peak);
+        mon_known = 1'b1;
+      end
       desc_count = desc_count + 48'd1;
 
       draw = lfsr[7:0];
@@ -461,6 +467,14 @@ package cng_model_pkg;
       return STATUS_REFUSED;
     endfunction
 
+    // A MON_QUEUE write cut by a ring reset takes effect in an access cycle
+    // that the testbench cannot see, so the captured row is unknown until a
+    // descriptor of the new queue loads it.
+    function void monitor_moved(logic [6:0] queue);
+      mon_queue = queue;
+      mon_known = 1'b0;
+    endfunction
+
     // known is 0 for a register whose value the model cannot hold exactly
     function logic [1:0] read(logic [11:0] address, output logic [31:0] data, output bit known);
       logic [47:0] counters [4];
@@ -478,9 +492,14 @@ package cng_model_pkg;
         12'h003: data = {25'h0, mon_queue};
         12'h004: begin
           data = mon_peak[31:0];
+          known = mon_known;
           mon_peak_high = mon_peak[63:32];
+          mon_high_known = mon_known;
         end
-        12'h005: data = mon_peak_high;
+        12'h005: begin
+          data = mon_peak_high;
+          known = mon_high_known;
+        end
         12'h020, 12'h022, 12'h024, 12'h026: begin
           data = counters[address[2:1]][31:0];
           captured_high[address[2:1]] = counters[address[2:1]][47:32];

@@ -1207,7 +1207,7 @@ module cng_tb;
       if (station > 0) begin
         reg_read_status(station, 12'h003, 1'b0, data, status, sent, answer);
         if (data[6:0] == value)
-          model[station - 1].mon_queue = value;
+          model[station - 1].monitor_moved(value);
         reg_check(station, 12'h003);
       end else
         reg_check(0, 12'h000);
@@ -1234,6 +1234,15 @@ module cng_tb;
     for (int address = 12'h020; address <= 12'h026; address += 2)
       reg_check(2, 12'(address));
     reg_check(0, 12'h008);
+
+    // one descriptor to each monitored queue, then the captured rows
+    for (int p = 0; p < PORTS; p++)
+      script[p].push_back(scripted(model[p].mon_queue, random.range(1, 65535), random.range(0, 20000)));
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(p + 1, 12'h004);
+      reg_check(p + 1, 12'h005);
+    end
   endtask
 
   // The request reaches the node in the second half of the access, so the
