@@ -12,6 +12,9 @@ module cng_tb;
   localparam int CORE_RESET_MIN = 160;
   localparam int RING_RESET_MIN = 8;
   localparam int SETTLE = 2;
+  // The power-on resets are low from time zero and have no falling edge, so
+  // the synchronizers first act on them at the first clock edge.
+  localparam int POWER_ON_CYCLE = 1;
   localparam int RING_TIMEOUT = 150;
   localparam int FRAME_BITS = (75 + 20) * 8;
   localparam int DETAIL_LIMIT = 30;
@@ -213,7 +216,7 @@ module cng_tb;
 
   longint cycle = 0;
   longint release_cycle = 0;
-  longint assert_cycle = 0;
+  longint assert_cycle = POWER_ON_CYCLE;
   bit     core_in_reset = 1'b1;
   int     core_reset_request = 0;
   int     core_reset_left = 0;
@@ -541,7 +544,7 @@ module cng_tb;
   ring_packet_t ring_tx_at_release [$];
   int           ring_reset_request = 0;
   int           ring_reset_left = 0;
-  longint       ring_assert_cycle = 0;
+  longint       ring_assert_cycle = POWER_ON_CYCLE;
   longint       ring_release_cycle = -1000;
   int           ring_reset_count = 0;
   longint       access_cycles_max = 0;
@@ -580,7 +583,7 @@ module cng_tb;
         fail($sformatf("ring: packet %014h presented before ring cycle 4 was forwarded", ring_drop_packet));
       else if (!ring_rst_n && ring_cycle > ring_assert_cycle + SETTLE)
         fail("ring_out_valid high during the ring reset");
-      else if (ring_cycle > SETTLE) begin
+      else if (ring_cycle > POWER_ON_CYCLE + SETTLE) begin
         seen.packet = ring_out_data;
         seen.ring_cycle = ring_cycle;
         seen.core_cycle = cycle;
@@ -2073,6 +2076,14 @@ module cng_tb;
     end
     $finish;
   endtask
+
+  // The design's assertions look at state that a random start leaves random
+  // until the power-on reset reaches it.
+  initial begin
+    $assertoff;
+    wait (cycle > POWER_ON_CYCLE + SETTLE);
+    $asserton;
+  end
 
   initial begin
     forever begin

@@ -7,12 +7,11 @@ cd "$(dirname "$0")/.."
 build=build/tb
 seed=1
 plusargs=()
-options=()
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
     --seed) seed=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
-    --random-start) plusargs+=(+verilator+rand+reset+2 "+verilator+seed+$((seed * 7 + 1))"); options+=(--no-assert); shift ;;
+    --random-start) plusargs+=(+verilator+rand+reset+2 "+verilator+seed+$((seed * 7 + 1))"); shift ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -47,7 +46,7 @@ fi
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --x-assign unique --x-initial unique \
-  --top-module cng_tb -j 3 --Mdir "$build/obj${options[*]:+_unchecked}" -o cng_tb "${options[@]}" \
+  --top-module cng_tb -j 3 --Mdir "$build/obj" -o cng_tb \
   "$build/ICGx1_ASAP7_75t_L.v" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; exit 1; }
 
@@ -55,7 +54,7 @@ status=0
 for test in "${tests[@]}"; do
   log=$build/$test.log
   start=$(date +%s.%N)
-  "$build/obj${options[*]:+_unchecked}/cng_tb" "+test=$test" "+seed=$seed" "${plusargs[@]}" +period_ns=0.941176 > "$log" 2>&1 || true
+  "$build/obj/cng_tb" "+test=$test" "+seed=$seed" "${plusargs[@]}" +period_ns=0.941176 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
   printf '%-16s %6.2f s  %s\n' "$test" "$seconds" "${verdict:-no verdict}"
