@@ -18,3 +18,11 @@ write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $b
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$block_name.lef
 }
+
+# The top balances its hub to the partition's mean register latency, which
+# the view's clock tree paths (earliest and latest register) do not give.
+set file [open $build/views/$block_name.$corner.latency w]
+foreach clock {core_clk ring_clk} {
+  puts $file [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $file

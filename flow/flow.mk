@@ -20,6 +20,9 @@ cng_top_BLACKBOXES := cng_port
 cng_port_VIEWS :=
 cng_top_VIEWS = $(cng_port_BUILD)/views/cng_port.lef $(cng_port_BUILD)/views/cng_port.slow.lib $(cng_port_BUILD)/views/cng_port.fast.lib \
   $(cng_port_BUILD)/views/cng_port.typical.lib
+cng_port_LATENCIES = $(cng_port_BUILD)/views/cng_port.slow.latency $(cng_port_BUILD)/views/cng_port.fast.latency \
+  $(cng_port_BUILD)/views/cng_port.typical.latency
+cng_top_TREE_INPUTS = $(cng_port_LATENCIES)
 cng_port_GDS_IN :=
 cng_top_GDS_IN = $(cng_port_BUILD)/views/cng_port.lef $(cng_port_BUILD)/final.gds
 
@@ -41,7 +44,7 @@ define block_rules
 $(1)_BUILD := $$(FLOW_BUILD)/$(1)
 $(1)_FILES = $$(call design_files,$$($(1)_DESIGN))
 $(1)_SETUP := $$(addprefix $$(FLOW)/$(1)/,setup.tcl floorplan.tcl scan.tcl) $$(wildcard $$(FLOW_PROJECT)/constraints/$(1)_*.sdc)
-$(1)_LATE_SETUP := $$($(1)_SETUP) $$(FLOW)/$(1)/backend.tcl $$(wildcard $$(FLOW)/$(1)/clock.tcl)
+$(1)_LATE_SETUP := $$($(1)_SETUP) $$(FLOW)/$(1)/backend.tcl $$(wildcard $$(FLOW)/$(1)/clock.tcl) $$($(1)_TREE_INPUTS)
 $(1)_ENV = BLOCK=$(1) BUILD=$$($(1)_BUILD)
 
 $$($(1)_BUILD)/synth.stamp: flow-always
@@ -136,7 +139,7 @@ $(eval $(call block_rules,cng_port))
 $(cng_port_BUILD)/abstract.stamp: flow-always
 	$(call stamp,$(cng_port_BUILD)/final.odb $(FLOW)/abstract.tcl $(FLOW_LATE) $(cng_port_LATE_SETUP),)
 
-$(cng_top_VIEWS) &: $(cng_port_BUILD)/final.odb $(cng_port_BUILD)/abstract.stamp
+$(cng_top_VIEWS) $(cng_port_LATENCIES) &: $(cng_port_BUILD)/final.odb $(cng_port_BUILD)/abstract.stamp
 	for corner in slow fast typical; do \
 	  CORNER=$$corner BLOCK=cng_port BUILD=$(cng_port_BUILD) $(OPENROAD_RUN) $(FLOW)/abstract.tcl \
 	    > $(cng_port_BUILD)/abstract.$$corner.log 2>&1 || { tail -20 $(cng_port_BUILD)/abstract.$$corner.log; exit 1; }; \
