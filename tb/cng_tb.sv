@@ -1234,6 +1234,7 @@ module cng_tb;
     reg_check(8, 12'h000);
     wait_cycles(200);
     drain();
+    stretch_core_clock(1'b1);
     for (int address = 12'h020; address <= 12'h026; address += 2)
       reg_check(2, 12'(address));
     reg_check(0, 12'h008);
