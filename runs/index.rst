@@ -79,3 +79,14 @@ SRAM's typical-only Liberty is an estimate.
      - 0
      - 5,027
      - 005-partition-first-signoff
+   * - 006
+     - bc6fc12
+     - ``cng_port``
+     - sign-off, FAIL
+     - +24.2
+     - 0
+     - -1.3
+     - 0
+     - 0
+     - 5,075
+     - 006-partition-second-signoff
