@@ -23,7 +23,7 @@ named by their ``+test`` argument.
      - high
      - A row counter clears all three SRAMs while the core reset is
        asserted. The core reset is at least 160 cycles.
-     - bench ``cleared`` (first descriptor to every queue and bucket after a minimum reset from a random start); the four-state Icarus run is not written yet
+     - bench ``cleared`` (first descriptor to every queue and bucket after a minimum reset from a random start), and the four-state Icarus run (``make four-state``), in which the row counter alone starts from a random value, since its sweep works from any start
    * - R2
      - A queue at line rate (average 0.94), idle for 100 windows, keeps
        0.94 because a window close folds once. A short tag aliases.
@@ -88,14 +88,14 @@ named by their ``+test`` argument.
      - medium
      - 0.5% for the partition and 2.0% for the top, with bumps given as
        points spread over each pad.
-     - sign-off ``ir`` at both levels, not run yet
+     - sign-off ``ir`` at both levels (partition 0.509% in run 006, listed as a miss)
    * - R11
      - The kit's model of ``fakeregfile_128x64`` has one address and ORs
        each write into the row, so 0x00FF written with 0x0F00 reads 0x0FFF.
      - medium
      - The project's own 1R1W model with the Liberty's pins and the mask.
      - bench ``marking`` (rows rewritten with fewer bits set); sign-off
-       ``macros`` is not run yet
+       ``macros`` (runs 005 and 006)
    * - R12
      - 48-bit statistics counters that saturate stop after about 74 hours at
        line rate.
@@ -107,7 +107,8 @@ named by their ``+test`` argument.
        SRAMs on M5.
      - low
      - The bus crosses on M6, about 435 tracks over each SRAM.
-     - congestion map at the first global route, not run yet
+     - first global route of the partition (run 004), whose overflow lay over
+       the notify SRAM until M6 was derated less there
    * - S1
      - Fold weight 1/2, average 0. A queue at full rate in window 100 is
        idle until window 110. Decaying the stored average over nine windows
