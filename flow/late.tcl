@@ -20,6 +20,9 @@ proc detach_macro_clocks {} {
 # which covers the SRAM's 50 ps hold on its inputs, and its read paths, the
 # partition's longest, gain the same time.
 proc attach_macro_clocks {detached} {
+  if {![llength $detached]} {
+    return
+  }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::macro_clock_buffer]
   set dbu [$block getDbUnitsPerMicron]
