@@ -90,3 +90,14 @@ SRAM's typical-only Liberty is an estimate.
      - 0
      - 5,075
      - 006-partition-second-signoff
+   * - 007
+     - 6dbd110
+     - ``cng_port``
+     - sign-off, OPEN
+     - +24.2
+     - 0
+     - -1.3
+     - 0
+     - 0
+     - 5,075
+     - 007-partition-signoff-open
