@@ -21,13 +21,13 @@ formal:
 
 .PHONY: help ci formal
 
-# the README's pictures, made from the placed databases
+# the README's pictures, made from the final databases
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 
-pictures: $(cng_top_BUILD)/placed.odb $(cng_port_BUILD)/placed.odb
+pictures: $(cng_top_BUILD)/final.odb $(cng_port_BUILD)/final.odb
 	mkdir -p doc/images
-	ODB=$(cng_top_BUILD)/placed.odb PNG=doc/images/cng_top_placed.png WIDTH=300 $(PICTURE)
-	ODB=$(cng_port_BUILD)/placed.odb PNG=doc/images/cng_port_placed.png WIDTH=600 $(PICTURE)
+	ODB=$(cng_top_BUILD)/final.odb PNG=doc/images/cng_top_final.png WIDTH=300 $(PICTURE)
+	ODB=$(cng_port_BUILD)/final.odb PNG=doc/images/cng_port_final.png WIDTH=900 $(PICTURE)
 
 .PHONY: pictures
 

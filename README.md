@@ -9,48 +9,78 @@ packets against a random draw and sends paced 96-bit feedback descriptors.
 The top `cng_top` holds the eight partitions, the time-of-day counter, the
 register ring controller and the round-robin merge of the feedback streams.
 
-![cng_top after placement: eight partitions stacked, hub band between partitions 3 and 4](doc/images/cng_top_placed.png)
+![cng_port after routing: the three SRAMs stand at the north edge, descriptors flow west to east](doc/images/cng_port_final.png)
 
-The picture is made by `make pictures` from the placed databases.
+The routed partition (run 006). `make pictures` draws both levels from
+their final databases.
 
 ## Targets
 
-Figures are at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty, after detailed placement with ideal clocks and estimated wire
-parasitics, unless the row says otherwise. Runs are listed in `runs/`.
+Figures come from `signoff run` on the routed layouts at SS (0.63 V,
+100 C) for setup and FF for hold, with 5% OCV, the specification's
+uncertainty and extracted parasitics, unless the row says otherwise. Every
+figure that rests on the SRAM's typical-only Liberty (SRAM paths, power)
+is an estimate. Runs are listed in `runs/`.
 
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, partition | 1.0625 GHz, setup met at SS | WNS +20.2 ps, TNS 0 (placed) | 002, 69233fc |
-| Core clock, top | 1.0625 GHz, setup met at SS | WNS +137.3 ps, TNS 0 (placed; partitions by their placed timing views, an estimate) | 003, 0ab150f |
-| Hold at FF | met | not measured: no clock tree yet | |
-| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port | bench `workload`, 1e2b242 |
-| Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | bench `workload`, 1e2b242 |
-| SLVT share | at most 25% of cells | partition 0.1%, top 0.0% | 002, 003 |
-| Partition utilization | 54% | 54% | 002, 69233fc |
-| Outline | about 1.8 times as tall as wide | 239.9 x 432.0 um, 1.80 | 003, 0ab150f |
-| Plain top channels | at most 12 um | 4.8 um | 003, 0ab150f |
-| Cells, partition | about 24,000 | 27,616 at 8 profiles | 001, 002 |
-| Cells, top | about 14,000 | 17,513 | 003, 0ab150f |
-| Static IR drop | 0.5% partition, 2.0% top | not measured: no routed grid yet | |
+| Core clock, partition | 1.0625 GHz, setup met at SS | WNS +24.2 ps | 006, bc6fc12 |
+| Core clock, top | 1.0625 GHz, setup met at SS | WNS +31.0 ps after placement (partitions by their routed timing views, estimated wires); not met after the clock tree, not routed | 008, 6dbd110 |
+| Hold | met at every corner | partition -1.3 ps at FF (one endpoint); top not routed | 007, 6dbd110 |
+| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port | bench `workload`, ec9759f |
+| Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | bench `workload`, ec9759f |
+| SLVT share | at most 25% of cells | partition 0.8% (270 of 34,410 cells); top not routed | 007 |
+| Partition utilization | 54% | 54% at placement, 61.7% after the clock tree, hold cells and port buffers | 002, 006 |
+| Outline | about 1.8 times as tall as wide | 239.9 x 432.0 um, 1.80 | 008, 6dbd110 |
+| Plain top channels | at most 12 um | 4.8 um | 008, 6dbd110 |
+| Cells, partition | about 24,000 | 27,616 logic cells at 8 profiles | 001, 006 |
+| Cells, top | about 14,000 | 17,513 logic cells | 003, 008 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.509%; top not routed | 007 |
+| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | partition 82.9 ps | 006 |
+| DRC, LVS | clean | partition clean (LVS by trace of metal to pins) | 006 |
 | Kit update ECO | signed off, no banned cell | not started | |
 
 ## Status
 
-Not signed off. The RTL, the reference model and the self-checking
-testbench are complete, and both levels are placed at 1.0625 GHz. Open:
+Not signed off. The partition is routed to GDS, and its full `signoff
+run` in both modes (`func`, `shift`) ends OPEN (run 007): every failure is
+listed in `signoff/pending` with its figure and cause. The top is placed
+with the routed partition's views and its designed clock tree is built, but
+it is not routed yet, so it has had no full sign-off run. The RTL is frozen
+(see the specification, section "RTL freeze").
 
-- clock trees, routing, extraction, GDS and the full `signoff run` at both
-  levels, hence hold, IR drop, DRC, LVS and power;
-- the top-level mutant draw (see `signoff/pending`) and line and branch
-  coverage, which is measured from RTL freeze on;
-- the locked cell counts are twice the requirements' plan at both levels,
-  listed in `signoff/pending`;
-- the project's own checks that come with the layout: scan shift
-  simulation, the four-state reset run, flat timing across the hierarchy;
-- a monitor-register case after ring resets on one partition, seen by a
-  bench check that was withdrawn for run time, and not yet settled;
+Closed at the partition: DRC, LVS (metal and vias traced to the cells'
+pins, since the kit has no LVS deck), routing, placement, grid, macros,
+equivalence, the RTL comparison, crossings, structure, power, the bench,
+gate-level simulation, coverage (100% of lines and branches) and mutants.
+The top passes its bench, coverage (100%) and mutants (28 of 30, 20 of 20)
+in the landing suite. Open:
+
+- the partition's hold (one endpoint), clock-pin slew and port-register
+  skew, two long output wires over the slew limit, and its static drop
+  (0.509% against 0.5%);
+- the top's routing: its first global route did not converge (run 008),
+  and with it the top's hold, IR drop with the bump array, DRC, LVS, GDS,
+  its full sign-off run and the own checks that read them;
+- the locked cell counts are twice the requirements' plan at both levels;
 - the kit update and its ECO.
+
+The project's own checks run in `make signoff`, after the sign-off runs:
+
+| Check | Script | Result | Run |
+| --- | --- | --- | --- |
+| scan shift through every chain | `scripts/scan_flush.py` | partition: 4 chains (1910, 1910, 1908, 116 flops) flush on the final netlist; top: 4 chains (17903, 17903, 17887, 1274 flops) flush on the placed netlist only | 007; 008 |
+| four-state reset run (Icarus) | `scripts/four_state.py` | no unknown control output after the minimum resets | CI, 26a53cf |
+| flat timing across the hierarchy | `scripts/flat_timing.tcl` | not run: needs the top's sign-off netlist and parasitics. On the placed databases (ideal clocks) it missed setup by 75.9 ps, on partition 7's chain 1 to `scan_out_1` | 008 |
+| SLVT share per level and overall | `scripts/vt_share.tcl` | not run on final layouts (the top is not routed); 0.1% overall on the placed databases | 008 |
+| partition utilization | `scripts/utilization.tcl` | 61.7%, a miss against 54% +-3 points | 006 |
+| fixed latency on every run | `scripts/latency.tcl` | partition's bench and gate runs print 12 cycles; fails as a whole until the top has a full run | 007 |
+
+The four-state run starts every register and SRAM row at X, except the
+SRAM clear's row counter, which has no reset by design and is given a
+random start, since its sweep works from any start state. The constraints
+set no clock-path slew limit, so no own clock-slew measurement applies;
+sign-off holds clock pins to 60 ps at TT.
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering runs are in
@@ -84,9 +114,15 @@ Debian packages that the scripts call and fails if a tool is missing.
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-statistics counter proof, the partition flow through global placement,
-`signoff run --early` at both levels and the floorplan check, and ends
-with a line `N passed, N failed`. `make signoff` rebuilds every level from
-a clean checkout and runs the full sign-off; it takes hours and runs outside
-CI. `build/` may be a link to a cache folder.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the statistics counter proof and its planted bad case, the
+four-state reset run and its bad cases, the partition flow through global
+placement with its checks and their bad cases, `signoff run --early` at
+both levels, the partition's placement, the floorplan check and its bad
+case, and a scan shift through the placed partition's chains with its bad
+case. It ends with a line `N passed, N failed`.
+
+`make signoff` rebuilds every level from a clean checkout to GDS, runs
+`signoff run` at both levels and then the project's own checks
+(`make signoff-checks`). It takes about two hours on 8 threads and runs
+outside CI. `build/` may be a link to a cache folder.
