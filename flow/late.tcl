@@ -70,7 +70,7 @@ proc timing_repair_constraints {} {
 # logic, and must leave setup as it is.
 proc repair_hold {} {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-  repair_timing -hold -hold_margin $::hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -max_buffer_percent 40
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 }
 
@@ -88,6 +88,15 @@ proc report_hold {stage} {
 # or a register.
 proc is_logic {inst} {
   return [expr {![regexp {^(BUF|HB|INV|CKINV|TIE)} [[$inst getMaster] getName]]}]
+}
+
+# the point of the core nearest a port, where its buffer goes
+proc port_inside {bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 proc buffer_bare_ports {cell} {
@@ -111,7 +120,7 @@ proc buffer_bare_ports {cell} {
     }
     if {$bare} {
       insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] {*}$pins \
-        -buffer_name port_buffer_$count -net_name port_net_$count
+        -buffer_name port_buffer_$count -net_name port_net_$count -location [port_inside $bterm]
       incr count
     }
   }

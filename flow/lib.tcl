@@ -83,10 +83,13 @@ proc adopt_fenced_cells {} {
       }
     }
     set heights [lsort -integer [dict keys $spans]]
+    set core [$block getCoreArea]
     set count 0
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
       lassign [$inst getLocation] x y
+      # a port buffer may stand on the die edge, beyond the rows' ends
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
       set to_fence [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
       if {$to_fence > 0 && [outside_row_within $spans $heights $x $y $to_fence]} continue
       $group addInst $inst
