@@ -101,3 +101,14 @@ SRAM's typical-only Liberty is an estimate.
      - 0
      - 5,075
      - 007-partition-signoff-open
+   * - 008
+     - 3c138fd
+     - ``cng_top``
+     - clock tree (global route not converged)
+     - -215.0
+     - -6,562
+     - +5.9
+     - not converged
+     - not routed
+     -
+     - 008-top-clock-tree
