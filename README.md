@@ -25,14 +25,14 @@ is an estimate. Runs are listed in `runs/`.
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, partition | 1.0625 GHz, setup met at SS | WNS +24.2 ps | 006, bc6fc12 |
-| Core clock, top | 1.0625 GHz, setup met at SS | WNS +31.0 ps after placement (partitions by their routed timing views, estimated wires); not met after the clock tree, not routed | 008, 6dbd110 |
+| Core clock, top | 1.0625 GHz, setup met at SS | WNS +31.0 ps after placement (partitions by their routed timing views, estimated wires); not met after the clock tree, not routed | 008, 26a53cf |
 | Hold | met at every corner | partition -1.3 ps at FF (one endpoint); top not routed | 007, 6dbd110 |
 | West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port | bench `workload`, ec9759f |
 | Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | bench `workload`, ec9759f |
 | SLVT share | at most 25% of cells | partition 0.8% (270 of 34,410 cells); top not routed | 007 |
 | Partition utilization | 54% | 54% at placement, 61.7% after the clock tree, hold cells and port buffers | 002, 006 |
-| Outline | about 1.8 times as tall as wide | 239.9 x 432.0 um, 1.80 | 008, 6dbd110 |
-| Plain top channels | at most 12 um | 4.8 um | 008, 6dbd110 |
+| Outline | about 1.8 times as tall as wide | 239.9 x 432.0 um, 1.80 | 008, 26a53cf |
+| Plain top channels | at most 12 um | 4.8 um | 008, 26a53cf |
 | Cells, partition | about 24,000 | 27,616 logic cells at 8 profiles | 001, 006 |
 | Cells, top | about 14,000 | 17,513 logic cells | 003, 008 |
 | Static IR drop | 0.5% partition, 2.0% top | partition 0.509%; top not routed | 007 |
