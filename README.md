@@ -12,7 +12,7 @@ register ring controller and the round-robin merge of the feedback streams.
 ![cng_port after routing: the three SRAMs stand at the north edge, descriptors flow west to east](doc/images/cng_port_final.png)
 
 The routed partition (run 006). `make pictures` draws both levels from
-their final databases.
+their final databases, so it needs the routed top.
 
 ## Targets
 
