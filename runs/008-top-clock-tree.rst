@@ -46,7 +46,7 @@ partitions' mean register latency::
      - -215.0 ps / +5.9 ps at FF
    * - global route
      - stopped after 7 overflow iterations
-     - overflow iterations, not converged at the time of this record
+     - stopped after 11 overflow iterations (30 minutes)
 
 At 6dbd110 the port buffers stood far from their ports and the fence step
 pulled most of them into the hub band (``deq_valid_7``: 188 ps at the port

@@ -104,7 +104,7 @@ SRAM's typical-only Liberty is an estimate.
    * - 008
      - 3c138fd
      - ``cng_top``
-     - clock tree (global route not converged)
+     - clock tree (global route stopped, not converged)
      - -215.0
      - -6,562
      - +5.9
