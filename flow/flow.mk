@@ -46,6 +46,8 @@ $(1)_FILES = $$(call design_files,$$($(1)_DESIGN))
 $(1)_SETUP := $$(addprefix $$(FLOW)/$(1)/,setup.tcl floorplan.tcl scan.tcl) $$(wildcard $$(FLOW_PROJECT)/constraints/$(1)_*.sdc)
 $(1)_LATE_SETUP := $$($(1)_SETUP) $$(FLOW)/$(1)/backend.tcl $$(wildcard $$(FLOW)/$(1)/clock.tcl) $$($(1)_TREE_INPUTS)
 $(1)_ENV = BLOCK=$(1) BUILD=$$($(1)_BUILD)
+$(1)_ECO := $$(wildcard $$(FLOW)/$(1)/eco.tcl)
+$(1)_DROUTED = $$($(1)_BUILD)/$$(if $$($(1)_ECO),drouted,routed).odb
 
 $$($(1)_BUILD)/synth.stamp: flow-always
 	$$(call stamp,$$($(1)_FILES) $$(FLOW)/synth.tcl,$$($(1)_PARAMS) $$($(1)_BLACKBOXES) $$(CORE_PERIOD_PS))
@@ -97,8 +99,23 @@ $$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/placed.odb $$($(1)_BUILD)/cts.stamp
 $$($(1)_BUILD)/grt.odb: $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/grt.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/grt.tcl > $$($(1)_BUILD)/grt.log 2>&1 || { tail -20 $$($(1)_BUILD)/grt.log; exit 1; }
 
-$$($(1)_BUILD)/routed.odb: $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/route.stamp
+# A block with an ECO script keeps the detailed router's database as
+# drouted.odb, and its ECO stage writes routed.odb from it.
+$$($(1)_DROUTED): $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/route.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/route.tcl > $$($(1)_BUILD)/route.log 2>&1 || { tail -20 $$($(1)_BUILD)/route.log; exit 1; }
+	$$(if $$($(1)_ECO),mv $$($(1)_BUILD)/routed.odb $$@)
+
+ifneq ($$($(1)_ECO),)
+$$($(1)_BUILD)/eco.stamp: flow-always
+	$$(call stamp,$$($(1)_DROUTED) $$($(1)_ECO) $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+
+$$($(1)_BUILD)/routed.odb: $$($(1)_DROUTED) $$($(1)_BUILD)/eco.stamp
+	ODB=drouted.odb SPEF=drouted.spef $$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl > $$($(1)_BUILD)/eco_extract.log 2>&1 || \
+	  { tail -20 $$($(1)_BUILD)/eco_extract.log; exit 1; }
+	$$($(1)_ENV) $$(OPENROAD_RUN) $$($(1)_ECO) > $$($(1)_BUILD)/eco.log 2>&1 || { tail -20 $$($(1)_BUILD)/eco.log; exit 1; }
+	ODB=eco_edit.odb STAGE=eco $$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/reroute.tcl > $$($(1)_BUILD)/eco_route.log 2>&1 || \
+	  { tail -20 $$($(1)_BUILD)/eco_route.log; exit 1; }
+endif
 
 $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def &: $$($(1)_BUILD)/routed.odb $$($(1)_BUILD)/fill.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/fill.tcl > $$($(1)_BUILD)/fill.log 2>&1 || { tail -20 $$($(1)_BUILD)/fill.log; exit 1; }
@@ -128,9 +145,10 @@ $(1)-gplace: $$($(1)_BUILD)/gplace.odb
 $(1)-place: $$($(1)_BUILD)/placed.odb
 $(1)-cts: $$($(1)_BUILD)/cts.odb
 $(1)-grt: $$($(1)_BUILD)/grt.odb
+$(1)-droute: $$($(1)_DROUTED)
 $(1)-route: $$($(1)_BUILD)/routed.odb
 $(1)-final: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.gds
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-ci-check $(1)-floorplan-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-cts $(1)-grt $(1)-droute $(1)-route $(1)-final $(1)-ci-check $(1)-floorplan-check
 endef
 
 $(eval $(call block_rules,cng_port))

@@ -22,3 +22,17 @@ rename global_route global_route_bounded
 proc global_route {args} {
   global_route_bounded {*}$args -allow_congestion -congestion_iterations 10
 }
+
+# The top's detailed routing ends after iteration 43. Its count fell to 12
+# there (2 M2 spacing, 10 M6) and then stayed between 12 and 25, and
+# iteration 51 ran on one thread for over 20 minutes (run 011); the ECO stage
+# routes the nets at the last violations again. A report of the violations
+# every 8 iterations shows where they stand.
+rename detailed_route detailed_route_unbounded
+proc detailed_route {args} {
+  set index [lsearch -exact $args -droute_end_iter]
+  if {$index >= 0} {
+    set args [lreplace $args $index [expr {$index + 1}]]
+  }
+  detailed_route_unbounded {*}$args -droute_end_iter 44 -drc_report_iter_step 8
+}
