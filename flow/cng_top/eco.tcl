@@ -1,6 +1,6 @@
 # ECO edits on the detailed router's database: timing on its extracted
-# wires (SPEF from flow/extract.tcl, run ahead of this session), and hold
-# repair by cells that alone move in legalization. The wires of the nets
+# wires (SPEF from flow/extract.tcl, run ahead of this session), and setup
+# and hold repair by cells that alone move in legalization. The wires of the nets
 # that these cells touch and of the nets at the router's last violations are
 # taken off, and flow/reroute.tcl routes them again in a session of its own.
 # The global router is not run again: on a routed partition its incremental
@@ -99,7 +99,16 @@ read_spef $build/drouted.spef
 report_stage eco_unrepaired
 report_hold eco_unrepaired
 
+# Setup first, by sizing and buffering, then hold, which may not spend
+# setup. The extracted wires read setup 66.7 ps short in the hub's merge
+# (weak placement buffers with slews of 130 to 210 ps on long wires) where
+# global routing's estimate had read 8.8 ps (run 011).
+# Sizing calls the global router's hooks, which stop the session (signal 11
+# in GlobalRouter::addDirtyNet) unless the router is loaded from the guides.
+# Its incremental run is never ended, so no guide changes.
 set before [cell_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 mend_hold HB1xp67_ASAP7_75t_L
 
