@@ -134,3 +134,14 @@ SRAM's typical-only Liberty is an estimate.
      - 12 to 23 (in progress)
      -
      - 010-top-routing
+   * - 011
+     - 61bd897
+     - ``cng_top``
+     - detailed route ended after iteration 44; ECO stage rerouting (not finished)
+     - -66.7 (OpenROAD, extracted, ahead of the ECO)
+     - -533.3
+     - -15.7 (same)
+     - as run 010
+     - 12 after iteration 44; ECO routing 28,709, then 1,036
+     -
+     - 011-top-eco

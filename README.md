@@ -25,8 +25,8 @@ is an estimate. Runs are listed in `runs/`.
 | Target | Required | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, partition | 1.0625 GHz, setup met at SS | WNS +16.3 ps | 009, dc024e0 |
-| Core clock, top | 1.0625 GHz, setup met at SS | +26.0 ps after the clock tree, -8.8 ps after global routing (partitions by their routed timing views, estimated wires); not routed | 010, b1393c4 |
-| Hold | met at every corner | partition +5.2 ps at FF; top -5.8 ps at FF after global routing, not routed | 009, dc024e0; 010, b1393c4 |
+| Core clock, top | 1.0625 GHz, setup met at SS | not signed off: -8.8 ps after global routing (estimated wires), -66.7 ps in OpenROAD on the detailed router's database with OpenRCX parasitics, ahead of the ECO stage | 010, b1393c4; 011, 61bd897 |
+| Hold | met at every corner | partition +5.2 ps at FF; top not signed off: -15.7 ps at FF in OpenROAD on the detailed router's database, ahead of the ECO stage | 009, dc024e0; 011, 61bd897 |
 | West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port | bench `workload`, ec9759f |
 | Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | bench `workload`, ec9759f |
 | SLVT share | at most 25% of cells | partition 1.3% (446 of 33,949 cells on the final database, fill and taps aside); top not routed | 009, dc024e0 |
@@ -48,12 +48,15 @@ run` in both modes (`func`, `shift`) at commit dc024e0 failed only on three
 pending rows that had nothing left under them; with those removed, the
 checks they named pass and the run is OPEN on the port-register skew alone
 (run 009). The top is placed with the routed partition's views, its
-designed clock tree is built and its global route ends with bounded
-overflow, but its detailed routing had not finished (12 to 23 violations
-left at iteration 48 of 64, run 010), so the top has no GDS and no full
-sign-off run yet. The RTL is frozen (see the specification, section "RTL
-freeze"); one change since, the order of the partitions in the top's scan
-chains, was made for a flat timing report (commit 6ccb7c7).
+designed clock tree is built, its global route ends with bounded overflow,
+and its detailed routing now ends after iteration 44 with 12 violations,
+all at the partitions' east edges (run 011). An ECO stage (extraction,
+setup and hold repair, routing again, each in a session of its own) then
+ran on the top; its second routing had not finished when this was written,
+so the top has no GDS and no full sign-off run yet. The RTL is frozen (see
+the specification, section "RTL freeze"); one change since, the order of
+the partitions in the top's scan chains, was made for a flat timing report
+(commit 6ccb7c7).
 
 Closed at the partition: DRC, LVS (metal and vias traced to the cells'
 pins, since the kit has no LVS deck), routing, placement, grid, macros,
@@ -65,8 +68,11 @@ in the landing suite. Open:
 
 - the partition's port-register skew (54.9 ps against 47.1 ps) and its
   final utilization (61.2% against the own check's 54% +- 3);
-- the top's detailed routing, then its hold (-5.8 ps at FF on feedback
-  inputs after global routing), IR drop with the bump array, DRC, LVS,
+- the top's routing: 12 detailed-route violations at the partitions' east
+  edges, and the ECO stage's second routing, which started from 28,709
+  violations and stood at 1,036 after its second iteration (run 011); then
+  its setup (-66.7 ps in OpenROAD on the extracted wires ahead of the
+  ECO) and hold (-15.7 ps at FF), IR drop with the bump array, DRC, LVS,
   GDS, its full sign-off run and the own checks that read them;
 - the locked cell counts are twice the requirements' plan at both levels;
 - the kit update and its ECO.
