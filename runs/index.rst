@@ -142,6 +142,6 @@ SRAM's typical-only Liberty is an estimate.
      - -533.3
      - -15.7 (same)
      - as run 010
-     - 12 after iteration 44; ECO routing 28,709, then 1,036
+     - 12 after iteration 44; ECO routing 28,709 after iteration 0, 247 after iteration 9 (not finished)
      -
      - 011-top-eco

@@ -70,7 +70,8 @@ in the landing suite. Open:
   final utilization (61.2% against the own check's 54% +- 3);
 - the top's routing: 12 detailed-route violations at the partitions' east
   edges, and the ECO stage's second routing, which started from 28,709
-  violations and stood at 1,036 after its second iteration (run 011); then
+  violations and stood at 247 after iteration 9, most of them M6 and M7
+  shorts against partitions 3 and 4 beside the hub (run 011); then
   its setup (-66.7 ps in OpenROAD on the extracted wires ahead of the
   ECO) and hold (-15.7 ps at FF), IR drop with the bump array, DRC, LVS,
   GDS, its full sign-off run and the own checks that read them;
