@@ -97,15 +97,20 @@ keep-out), and then, by iteration, 1,036, 475, 386, 314, 300, 300, 299, 273
 the two beside the hub, where the hold cells went. It was still running
 when this record was written, so the top has no routed database after the
 ECO, no GDS and no sign-off run. The count after the first iteration is far above what 314
-nets explain; the legalization distance of the new cells, and guides that
-no longer cover their pins after it, are the first things to read.
+nets explain. A read of ``eco_edit.odb`` shows why, for the first six hold
+cells: their nets already had guides, made where the cells were inserted
+(the global router's incremental hooks were loaded for the sizing), so the
+stage's own guides were never added (``eco: 0 new nets given guides``),
+and legalization then moved the cells off them. ``hold7805`` stands at
+x = 79.92 um while its output net's guides span x = 71.82 to 75.24 um, and
+``hold7804`` at 199.26 um against input guides at 197.22 to 197.79 um.
 
 Next
 ----
 
-- Read the second routing's violations by place and net, and keep the new
-  cells at their insertion points (hold cells beside their loads) so that
-  the old guides cover them.
+- Give every net of a new or moved cell guides that cover its pins after
+  legalization (or end the global router's incremental run there), and
+  read the second routing's violations again.
 - Then fill, GDS, the full sign-off run with the bump array, and the own
   checks on the final netlists.
 - The 12 east-edge violations of the first routing point at the east side
