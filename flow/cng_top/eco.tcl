@@ -5,8 +5,11 @@
 # taken off, and flow/reroute.tcl routes them again in a session of its own.
 # The global router is not run again: on a routed partition its incremental
 # mode could not restore some nets' routes from their guides (GRT-0304) and
-# ended in congestion. A new net gets guides over its pins' box instead, and
-# the other nets keep theirs. The stage saves eco_edit.odb.
+# ended in congestion. A net without guides gets guides over its pins' box
+# instead, and the other nets keep theirs; on the top every new net already
+# had guides from the insertion point, which legalization moved some cells
+# off, and the routing that followed did not converge (run 011). The stage
+# saves eco_edit.odb.
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib.tcl]
 source $flow_dir/late.tcl
 source $flow_dir/$block_name/setup.tcl
