@@ -92,11 +92,11 @@ The second routing then counted 28,709 violations after its first
 iteration, against 25 to 32 in the partition's trial, spread over every
 layer (11,372 shorts, 5,389 cut spacing on V3 to V6 and 8,010 end-of-line
 keep-out), and then, by iteration, 1,036, 475, 386, 314, 300, 300, 299, 273
-(iteration 8) and 247 (iteration 9). The report of iteration 8 puts 133 of the 273 on M6 and 49 on M7; 193 are shorts, and
+(iteration 8), 247, 221 and 213 (iteration 11). The report of iteration 8 puts 133 of the 273 on M6 and 49 on M7; 193 are shorts, and
 111 name partitions 3 and 4's abstracts (``inst:u_port3``, ``inst:u_port4``),
-the two beside the hub, where the hold cells went. It was still running
-when this record was written, so the top has no routed database after the
-ECO, no GDS and no sign-off run. The count after the first iteration is far above what 314
+the two beside the hub, where the hold cells went. It was stopped after
+iteration 11, so the top has no routed database after the ECO, no GDS and
+no sign-off run. The count after the first iteration is far above what 314
 nets explain. A read of ``eco_edit.odb`` shows why, for the first six hold
 cells: their nets already had guides, made where the cells were inserted
 (the global router's incremental hooks were loaded for the sizing), so the

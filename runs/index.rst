@@ -137,11 +137,11 @@ SRAM's typical-only Liberty is an estimate.
    * - 011
      - 61bd897
      - ``cng_top``
-     - detailed route ended after iteration 44; ECO stage rerouting (not finished)
+     - detailed route ended after iteration 44; ECO stage rerouting, stopped
      - -66.7 (OpenROAD, extracted, ahead of the ECO)
      - -533.3
      - -15.7 (same)
      - as run 010
-     - 12 after iteration 44; ECO routing 28,709 after iteration 0, 247 after iteration 9 (not finished)
+     - 12 after iteration 44; ECO routing 28,709 after iteration 0, 213 after iteration 11 (stopped)
      -
      - 011-top-eco

@@ -52,8 +52,8 @@ designed clock tree is built, its global route ends with bounded overflow,
 and its detailed routing now ends after iteration 44 with 12 violations,
 all at the partitions' east edges (run 011). An ECO stage (extraction,
 setup and hold repair, routing again, each in a session of its own) then
-ran on the top; its second routing had not finished when this was written,
-so the top has no GDS and no full sign-off run yet. The RTL is frozen (see
+ran on the top; its second routing did not converge and was stopped, so
+the top has no GDS and no full sign-off run yet. The RTL is frozen (see
 the specification, section "RTL freeze"); one change since, the order of
 the partitions in the top's scan chains, was made for a flat timing report
 (commit 6ccb7c7).
@@ -70,7 +70,7 @@ in the landing suite. Open:
   final utilization (61.2% against the own check's 54% +- 3);
 - the top's routing: 12 detailed-route violations at the partitions' east
   edges, and the ECO stage's second routing, which started from 28,709
-  violations and stood at 247 after iteration 9, most of them M6 and M7
+  violations and was stopped at 213 after iteration 11, most of them M6 and M7
   shorts against partitions 3 and 4 beside the hub (run 011); then
   its setup (-66.7 ps in OpenROAD on the extracted wires ahead of the
   ECO) and hold (-15.7 ps at FF), IR drop with the bump array, DRC, LVS,
