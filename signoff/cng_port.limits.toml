@@ -28,3 +28,18 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+min = 10264.05
+max = 10266.10
+
+[[goal]]
+figure = "die_width_um"
+min = 231.80
+max = 231.845
+
+[[goal]]
+figure = "die_height_um"
+min = 44.275
+max = 44.285

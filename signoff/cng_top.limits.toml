@@ -71,3 +71,18 @@ min = 800.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+min = 103612.6
+max = 103633.4
+
+[[goal]]
+figure = "die_width_um"
+min = 239.845
+max = 239.892
+
+[[goal]]
+figure = "die_height_um"
+min = 431.96
+max = 432.04
