@@ -21,27 +21,70 @@ Arithmetic" (sections "Unsigned Fixed-Point", "Signed Integers" and
 Levels and sizes
 ----------------
 
+``NUM_PROFILES``, the number of marking profiles held in flops, is the one
+sizing parameter. It is 8, the lowest setting that the requirements accept,
+and partitions are instantiated without parameter overrides. The
+requirements estimate about 24,000 cells for the partition, 14,000 for the
+top and 206,000 for the block as placed. The design is larger at every
+stage, with no cell that does not serve the function. At synthesis the
+partition is 15% over its estimate (run 001): each profile costs about 490
+cells, the queue map is 640 flops with 128 clock gates, and the kit's scan
+flops have only an inverted output, which adds an inverter to many of them.
+The top is 25% over (run 003). The planned sizes are therefore those
+measured on the databases below.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Module
      - Copies
-     - Cells (planned)
      - Macros
+     - Estimate
+     - Synthesized
+     - Placed
+     - Final
    * - partition
      - ``cng_port``
      - 8
-     - 24,000
      - 3 ``fakeregfile_128x64``
+     - 24,000
+     - 27,616 (run 001)
+     - 28,685 (run 009)
+     - 33,949 (run 009)
    * - top
      - ``cng_top``
      - 1
-     - 14,000
      - 8 ``cng_port``
+     - 14,000
+     - 17,513 (run 003)
+     - 18,969 (run 010)
+     - 23,873 (run 012)
+   * - whole block
+     - 
+     - 
+     - 24 ``fakeregfile_128x64``
+     - 206,000
+     - 238,441
+     - 248,449
+     - 295,465
 
-``NUM_PROFILES``, the number of marking profiles held in flops, is the one
-sizing parameter. Partitions are instantiated without parameter overrides.
+Synthesized counts are logic cells without buffers and ties, as the flow
+reports them after synthesis. Placed and final counts are every standard
+cell of the database, with taps, fill and decap counted apart. A partition
+has 1,621 taps and the top 6,867, so the whole block has 19,835. The
+placed partition is run 009's placement, the placed top is run 010's last
+attempt, and the final top is run 011's detailed route as signed off in
+run 012. The whole block is eight partitions and the top, and 47,654 of its
+placed cells are unique. From placement to the final database the partition
+gains 5,264 cells in the clock tree, hold cells, repeaters and port
+buffers (section Floorplan). The top gains 4,904: 2,430 port buffers at its
+ports, 1,402 clock tree cells, 679 repeaters, 392 hold cells and one setup
+repair buffer.
+
+The locked cell figures of the sign-off configurations, 48,000 for the
+partition and 28,000 for the top, are size ceilings at twice the estimates,
+since synthesis settings alone move a count by half.
 
 Clocks, modes and resets
 ------------------------
@@ -458,20 +501,72 @@ enter on the west edge beside their partition, annotated descriptors and
 feedback leave on the east edge, and the ring and scan ports are on the north
 edge.
 
-The partition is sized from its synthesized cell area at 54% utilization.
-The width follows from the top's width less the side channels, and the height
-from the area. With 8 profiles the cells take 4,372 um2 and the three SRAMs
-843 um2, which gives a core of 229.7 x 42.1 um and a partition of
-231.8 x 44.3 um. The SRAMs (8.36 x 33.6 um) stand flush with the back edge
-and leave a strip of about 8.5 um along the face edge for the face-edge
-registers. ``qstate`` (mirrored, pins east) and ``peak`` (pins west) face
+The partition is sized at 54% utilization. This sizing utilization is the
+area of the standard cells and the three SRAMs over the core, and the flow
+takes the synthesized cell area for it. The width follows from the top's
+width less the side channels, and the height from the area. With 8 profiles
+the cells take 4,372 um2 and the three SRAMs 843 um2, which gives a core of
+229.7 x 42.1 um and a partition of 231.8 x 44.3 um. The outline was frozen
+on this sizing. At placement the figure is 53.7% (run 009): 4,302 um2 of
+cells, 47 um2 of taps and 843 um2 of SRAMs in a core of 9,673 um2. Over the
+rows alone, which are the core less the SRAMs and their 2 um halos
+(8,353 um2), the cells and taps fill 52.1%.
+
+The clock tree, hold repair, wire repair and the port buffers then add
+cells in the same outline, so the final database is at 61.2% (run 009):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Cells added
+     - Area (um2)
+     - Utilization (points)
+   * - clock tree (``clkbuf*``, ``clkload*``, ``delaybuf*``)
+     - 1,388
+     - 286.3
+     - 2.96
+   * - hold cells (``hold*``)
+     - 2,972
+     - 303.3
+     - 3.14
+   * - repeaters (``wire*``, ``max_length*``, ``load_slew*``)
+     - 633
+     - 114.3
+     - 1.18
+   * - port buffers (``port_buffer_*``)
+     - 211
+     - 15.6
+     - 0.16
+   * - timing repair (``rebuffer*`` and resized cells)
+     - 60
+     - 5.6
+     - 0.06
+   * - tie cells and taps
+     - 0
+     - 0
+     - 0
+   * - total, 53.7% at placement to 61.2%
+     - 5,264
+     - 725.1
+     - 7.50
+
+The project's utilization check holds the sizing figure of the placed
+database at 54% within 3 points and reports the final figure beside it,
+with its growth by cause.
+
+The SRAMs (8.36 x 33.6 um) stand flush with the back edge and leave a
+strip of about 8.5 um along the face edge for the face-edge registers.
+``qstate`` (mirrored, pins east) and ``peak`` (pins west) face
 each other across the queue-state update, at about a quarter of the width,
 and ``notify`` stands at about 60% with its pins toward the pacing logic.
 The SRAMs block M1 to M4, so the descriptor bus passes over them on M6.
 Partitions route on M1 to M6.
 
 The hub is sized from its flops (about 8,100 before scan, 3,450 um2 of
-cells) at about 50% in a band of 30 um across the width. The die height is
+cells) at about 50% in a band of 30 um across the width. The top's own
+cells, the hub and the buffers in the channels, take 4,137 um2 at placement
+(run 010) and 4,834 um2 in the final database (run 012). The die height is
 then eight partitions, the hub and ten equal channels (one at each end and
 one between neighbours), so a die of 239.9 x 432.0 um has channels of
 4.8 um, under the 12 um limit. The top routes on M1 to M7 and crosses the

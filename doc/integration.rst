@@ -1,0 +1,378 @@
+Pongola-CNG integration notes
+=============================
+
+Pongola-CNG marks congested packets and sends congestion notifications for
+one egress pipe of the switch. The chip carries eight copies of the block,
+one per pipe, and each copy serves eight 800G ports. The hard macro
+delivered to the chip is ``cng_top``, a die of 239.9 x 432.0 um (1.80 times
+as tall as wide) that holds eight copies of the hardened partition
+``cng_port`` (231.8 x 44.3 um each, stacked north to south and numbered 0 to
+7) and the hub, a band between partitions 3 and 4 with the reset
+synchronizers, the time-of-day counter, the register ring controller and the
+feedback merge. Descriptors flow west to east with a fixed latency of 12
+``core_clk`` cycles. Behaviour, registers and packet formats are given in
+the Pongola-CNG interface manual, and the plan in the Pongola-CNG
+specification.
+
+The block is not signed off. The figures below come from the runs named with
+them, and every figure that rests on the SRAM's typical-only Liberty (SRAM
+paths, power) is an estimate.
+
+Pins
+----
+
+Every pin of ``cng_top`` is on the west, east or north edge. Horizontal
+edges carry M5 pins and vertical edges M4 pins. Descriptor pins stand
+beside the partition that uses them, and the clocks, resets and feedback
+pins beside the hub. Budgets are the input or output delay that the chip
+may use, at SS with 28 ps of setup uncertainty, taken from the clock at
+the block's registers, so the block's clock insertion delay is not part
+of them. Sign-off drives every input by a ``BUFx2_ASAP7_75t_R`` and loads
+every output with 5 fF.
+
+.. list-table:: ``cng_top`` pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Clock
+     - Budget
+   * - west, beside partition p
+     - ``deq_valid_<p>``, ``deq_desc_<p>[111:0]`` (p = 0 to 7), in
+     - 904
+     - ``core_clk``
+     - 425 ps input delay
+   * - west, at the hub
+     - ``core_clk``, ``ring_clk``, in
+     - 2
+     -
+     - clock ports
+   * - west, at the hub
+     - ``core_rst_n``, ``ring_rst_n``, in
+     - 2
+     - own clock
+     - one period of its own clock to the hub's synchronizer, no hold
+       check
+   * - east, beside partition p
+     - ``fwd_valid_<p>``, ``fwd_desc_<p>[111:0]``, ``fwd_mark_<p>``,
+       ``fwd_telem_<p>[63:0]``, out
+     - 1,424
+     - ``core_clk``
+     - 375 ps output delay
+   * - east, at the hub
+     - ``fb_valid``, ``fb_desc[95:0]`` out, ``fb_ready`` in
+     - 98
+     - ``core_clk``
+     - 470 ps output and input delay
+   * - north
+     - ``ring_in_valid``, ``ring_in_data[55:0]`` in, ``ring_out_valid``,
+       ``ring_out_data[55:0]`` out
+     - 114
+     - ``ring_clk``
+     - 5 ns input and output delay
+   * - north
+     - ``scan_en``, in
+     - 1
+     -
+     - static in each mode
+   * - north
+     - ``scan_in_<k>`` in, ``scan_out_<k>`` out (k = 0 to 2)
+     - 6
+     - ``core_clk``
+     - 2.5 ns in ``shift``, 470 ps in ``func``
+   * - north
+     - ``scan_in_3`` in, ``scan_out_3`` out
+     - 2
+     - ``ring_clk``
+     - 2.5 ns in ``shift``, 5 ns in ``func``
+
+The partition views in the hand-off are used only inside ``cng_top``. A
+partition's descriptor pins are on its west and east edges and every other
+pin on its face edge, which is south for partitions 0, 2, 4 and 6 and north
+for the mirrored 1, 3, 5 and 7. Its budgets are the top's, less the top's
+share of each path (Pongola-CNG specification, section Port budgets).
+
+.. list-table:: ``cng_port`` pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget
+   * - west
+     - ``deq_valid``, ``deq_desc[111:0]``
+     - ``core_clk``
+     - 465 ps input delay
+   * - east
+     - ``fwd_valid``, ``fwd_desc[111:0]``, ``fwd_mark``, ``fwd_telem[63:0]``
+     - ``core_clk``
+     - 415 ps output delay
+   * - face, centre
+     - ``core_clk``, ``ring_clk``
+     -
+     - clock pins
+   * - face
+     - ``core_rst``, ``fb_credit``, ``tod_ns[31:0]``, ``port_index[2:0]`` in,
+       ``fb_valid``, ``fb_desc[95:0]`` out
+     - ``core_clk``
+     - 550 ps input or output delay
+   * - face
+     - ``ring_rst``, ``ring_in_valid``, ``ring_in_data[55:0]`` in,
+       ``ring_out_valid``, ``ring_out_data[55:0]`` out
+     - ``ring_clk``
+     - 5 ns
+   * - face
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - chain's clock
+     - 2.5 ns in ``shift``; 550 ps (chains 0 to 2) and 5 ns (chain 3) in
+       ``func``
+
+Clocks
+------
+
+``core_clk`` runs at 1.0625 GHz (941.176 ps) in ``func`` and ``ring_clk``
+at 100 MHz, asynchronous to it. In ``shift`` both run at 100 MHz. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps. Both clocks enter on the
+west edge at the hub and run to its centre, then through a balanced
+one-dimensional H-tree on M7 to the partitions' clock pins at the centres
+of their face edges. The hub's registers are balanced to the partitions'
+mean register arrival.
+
+The insertion delays below were read at the top's clock tree stage of run
+010, with estimated wires and the timing views of run 009's routed
+partition. Each partition's own tree is the mean register arrival in the
+latency file of its view. Both will change when the levels are built again.
+
+.. list-table:: Clock insertion delay (ps, run 010)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Port to partition pin
+     - Partition's own tree
+     - Partition registers
+     - Hub registers, mean (range)
+   * - ``core_clk``, SS
+     - 204.4
+     - 227.0
+     - 431.4
+     - 443.5 (432.1 to 479.4)
+   * - ``core_clk``, FF
+     - 141.5
+     - 134.7
+     - 276.2
+     - 269.2 (261.1 to 293.4)
+   * - ``ring_clk``, SS
+     - 198.1
+     - 66.6
+     - 264.7
+     - 264.7 (261.0 to 270.9)
+   * - ``ring_clk``, FF
+     - 134.8
+     - 39.8
+     - 174.6
+     - 161.9 (159.3 to 166.0)
+
+The partition's view at TT gives 168.2 ps for ``core_clk`` and 49.2 ps for
+``ring_clk``. At sign-off the worst clock-pin slew at TT is 54.7 ps in the
+partition (run 009) and 53.5 ps at the top (run 012), against 60 ps.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously.
+The hub synchronizes each reset with two flops and releases it to the hub
+and all eight partitions in the same cycle. Each reset must be held for its
+minimum length with its clock running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``core_rst_n``
+     - 160 ``core_clk`` cycles (151 ns, 15 ``ring_clk`` cycles)
+     - the pipelines, the three SRAMs of each partition (all 128 rows),
+       profiles, queue maps, statistics, credits, hub FIFOs and the time of
+       day
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (80 ns)
+     - the ring controller, the partition chain and the ring side of every
+       handshake
+
+If cycle 0 is the ``core_clk`` cycle that ends at the first rising edge at
+which ``core_rst_n`` is sampled high, descriptors presented in cycle 4 and
+later are taken and earlier ones are dropped. Ring packets are taken from
+ring cycle 4 likewise. Either reset may be asserted alone.
+A station whose core domain is in reset answers ring requests with status 2.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, fed from bumps on the top's
+M9 straps. The top's grid is M8 and M9 straps of 1.6 um at a pitch of
+21.6 um, with M7 straps of 0.544 um at 10.8 um that land on the partitions'
+M6 supply pins. The static drop limit of 2.5% per rail is shared between the
+levels, since their drops add: 0.5% inside the partition and 2.0% at the
+top, with 3 mW for each SRAM. Sign-off takes the bumps as 10 rows and 5
+columns of 16 um pads at a pitch of 43.2 um, VDD and VSS alternating, with
+five points on the M9 strap under each pad (125 points per rail), and the
+drop figures below rest on these sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cng_port``
+     - ``cng_top``
+   * - static drop, VDD / VSS
+     - 0.223% / 0.183% (run 009)
+     - 6.95% / 7.04% (run 012), over the 2.0% limit
+   * - power on the bench's workload at TT (estimate)
+     - 22.6 mW (run 009)
+     - 184.2 mW (run 012)
+
+Scan
+----
+
+``scan_en`` selects shift and is 0 in functional use. There are four
+chains, each from ``scan_in_<k>`` through the hub's segment and then
+partitions 7 down to 0, to ``scan_out_<k>`` on the north edge. Chains 0 to 2
+shift on ``core_clk`` and chain 3 on ``ring_clk``, both at 100 MHz, and no
+chain mixes clocks. Every flop but the two of each reset synchronizer is a
+scan flop, and every clock gate takes its test enable from ``scan_en``.
+Shift scrambles the SRAMs, so a core reset must follow shift before
+functional use.
+
+.. list-table:: Chain lengths in flops (run 012)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Whole block
+     - One partition
+   * - 0
+     - ``core_clk``
+     - 17,903
+     - 1,910
+   * - 1
+     - ``core_clk``
+     - 17,903
+     - 1,910
+   * - 2
+     - ``core_clk``
+     - 17,887
+     - 1,908
+   * - 3
+     - ``ring_clk``
+     - 1,274
+     - 116
+
+Views
+-----
+
+The partition's views for the top are written from its final database by
+``make cng_port-abstract``, one corner per OpenROAD session, so each
+Liberty view keeps its own clock-to-output. Each session extracts the
+routed wires with the kit's RC rules and writes a timing model
+``cng_port.<corner>.lib`` for slow, typical and fast. The slow session also
+writes the abstract LEF. Each session writes a latency file
+``cng_port.<corner>.latency`` with the mean register arrival of both clocks,
+from which the top's clock tree balances the hub. The views are written
+with no driving cell on the clock pins, which the model would otherwise
+count into every arc.
+
+The hand-off target ``make handoff`` will build, for each level before and
+after the kit-update ECO, into ``build/handoff/``: the database, GDS, LEF,
+Liberty for SS, TT and FF, the netlist, SPEF for each corner and SDC for
+each mode.
+
+Kit update
+----------
+
+After sign-off the kit group's update is applied by script from the
+installed kit at build time and taken as an ECO on the signed databases.
+While the levels are not signed off, the ECO starts from the best routed
+databases. The update:
+
+* bans every AOI and OAI cell with six or more inputs (for example
+  ``AOI222xp33`` and ``AOI33xp33``) and the smallest-drive SLVT buffer
+  (``BUFx2_ASAP7_75t_SL``), found from Liberty;
+* raises the unit capacitance of M2 to M6 by 8%, in the flow's RC settings
+  and in the extraction rules that sign-off reads.
+
+The ECO replaces every banned instance and then repairs timing and electrical
+misses at the new capacitance. It keeps the partition outlines, the pin
+positions, the SRAM and partition placement and the latency of 12 cycles, so
+the pin tables and outline above hold after it. Clock insertion delays and
+the views' timing will change. It must leave no banned instance at either
+level and meet every target with the new capacitance, and it will have
+its own sign-off configuration at each level, with the same limits. The ECO
+has not been run, and none of its results are known yet.
+
+Sign-off status
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cng_port`` (run 009, run again in 012)
+     - ``cng_top`` (run 012)
+     - Limit
+   * - setup at SS
+     - +16.3 ps
+     - -66.7 ps
+     - 0
+   * - hold at FF
+     - +5.2 ps
+     - -11.9 ps
+     - 0
+   * - port-register skew at SS
+     - 54.9 ps
+     - 13.2 ps
+     - 47.1 ps
+   * - latency, every port
+     - 12 cycles
+     - 12 cycles
+     - at most 16, equal
+   * - verdict
+     - SIGNOFF OPEN (port-register skew)
+     - SIGNOFF OPEN (setup, hold, slew, IR drop, routing, DRC, LVS)
+     -
+
+The top's figures are of run 011's detailed route ahead of the ECO stage,
+which has not been routed to the end.
+
+Rebuilding
+----------
+
+The flow runs from a clean checkout with the installed tools. Targets that
+name files need absolute paths, and ``THREADS=N`` sets the thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds
+   * - ``make cng_port-final``
+     - the partition from RTL to its final database and GDS in
+       ``build/cng_port/``; ``cng_port-synth``, ``-place``, ``-cts``,
+       ``-grt``, ``-route`` stop at that stage
+   * - ``make cng_port-abstract``
+     - the partition's LEF, Liberty and latency views
+   * - ``make cng_top-final``
+     - the top on the partition's views, through its ECO stage, to GDS
+   * - ``make signoff``
+     - every level from a clean checkout, ``signoff run`` at both levels,
+       then the project's own checks
+   * - ``make signoff-checks``
+     - the own checks alone: flat timing, SLVT share, partition
+       utilization, latency, scan flush and the four-state run
+   * - ``make ci``
+     - the landing suite
+   * - ``make bumps``
+     - the bump sites for sign-off's drop analysis, from the top's grid
+
+``make signoff`` takes most of a working day on 12 threads.
