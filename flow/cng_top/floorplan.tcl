@@ -76,58 +76,7 @@ foreach inst [$block getInsts] {
 }
 
 # power grid
-# Cell rows in the channels take M1 and M2 rails with M5 and M6 straps. M7
-# straps cross the partitions and land on their M6 supply pins, and M8 and M9
-# carry the supply from the bumps.
-define_core_grid core M9
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-# Default vias from M6 to M7 stand too close for the V6 spacing rule.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
-# Default vias from M8 to M9 break the V8 rules.
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cng_port -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid partitions -layers {M7 M8}
-pdngen
-
-# The partition grid's M7 straps end at each partition's first and last M6
-# supply pin, 1.8 um inside its face edge and 4.4 um inside its plain edge,
-# and the core grid's pieces end short of the partitions. Global routes
-# beside a strap then stepped one cell sideways where the strap ended,
-# inside the partition where no horizontal layer is open (665 cells of
-# overflow, run 010). Each column of strap pieces of one net becomes one
-# strap from the lowest piece to the highest, which also gives the supply a
-# straight path along the die.
-proc join_straps {layer_name} {
-  set block [ord::get_db_block]
-  set layer [[$block getTech] findLayer $layer_name]
-  set count 0
-  foreach net_name {VDD VSS} {
-    set columns {}
-    set target ""
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-        dict lappend columns "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
-        set target $swire
-      }
-    }
-    dict for {key spans} $columns {
-      if {[llength $spans] < 2} continue
-      lassign $key x0 x1
-      set low [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]]
-      set high [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]
-      odb::dbSBox_create $target $layer $x0 $low $x1 $high STRIPE
-      incr count
-    }
-  }
-  puts "pdn: $count $layer_name columns joined"
-}
-join_straps M7
+source $flow_dir/cng_top/power.tcl
 
 # pins by edge, each interface beside the level that uses it
 set groups {}
