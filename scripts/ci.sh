@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the landing suite: three groups of steps run side by side, and the summary
-# counts every step
+# The landing suite. Each step starts as soon as the steps whose output it
+# reads have ended, and the summary counts every step.
 set -u
 cd "$(dirname "$0")/.."
 rm -rf build/ci
@@ -42,24 +42,41 @@ formal_bad_case() {
   grep -q 'DONE (FAIL' "$dir/sby.log"
 }
 
+# The top's mutant draw is the longest step, so it gets the suite's thread
+# count and the partition's draw runs beside it.
 function_group() {
-  step lock signoff lock
-  step port_function signoff_run signoff/cng_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port_function -j 3
-  step top_function signoff_run signoff/cng_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j 3
+  step lock signoff lock &
+  step port_function signoff_run signoff/cng_port.toml --only lock,design,bench,coverage,mutants --out build/ci/port_function -j 4 &
+  step top_function signoff_run signoff/cng_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$threads" &
+  wait
+}
+
+# Two make runs never overlap on the partition's stages, because each one
+# rewrites the stamps of every stage up to its target.
+port_flow() {
+  step port_flow_ci make flow-ci THREADS=4
+  step port_early signoff_run signoff/cng_port.toml --early build/cng_port/gplace.odb --out build/ci/port_early -j 2 &
+  step port_place make cng_port-place THREADS=4
+  {
+    step floorplan_check make floorplan-check THREADS=4
+    step floorplan_check_bad_case make floorplan-check-test THREADS=4
+    step port_flow_ci_bad_cases make flow-ci-test THREADS=4
+  } &
+  step port_placed_netlist placed_netlist
+  step port_scan_flush make scan-flush-cng_port PORT_NETLIST=build/ci/cng_port.placed.v &
+  step port_scan_flush_bad_case make scan-flush-test PORT_NETLIST=build/ci/cng_port.placed.v &
+  wait
+}
+
+top_flow() {
+  step top_synth make cng_top-synth THREADS=4
+  step top_early signoff_run signoff/cng_top.toml --early build/cng_top/synth.v --out build/ci/top_early -j 2
 }
 
 flow_group() {
-  step port_flow_ci make flow-ci THREADS=4
-  step port_flow_ci_bad_cases make flow-ci-test THREADS=4
-  step port_early signoff_run signoff/cng_port.toml --early build/cng_port/gplace.odb --out build/ci/port_early -j 2
-  step top_synth make cng_top-synth THREADS=4
-  step top_early signoff_run signoff/cng_top.toml --early build/cng_top/synth.v --out build/ci/top_early -j 2
-  step port_place make cng_port-place THREADS=4
-  step floorplan_check make floorplan-check THREADS=4
-  step floorplan_check_bad_case make floorplan-check-test THREADS=4
-  step port_placed_netlist placed_netlist
-  step port_scan_flush make scan-flush-cng_port PORT_NETLIST=build/ci/cng_port.placed.v
-  step port_scan_flush_bad_case make scan-flush-test PORT_NETLIST=build/ci/cng_port.placed.v
+  port_flow &
+  top_flow &
+  wait
 }
 
 # the placed partition's netlist, scan chains stitched, for the shift simulation
