@@ -11,6 +11,7 @@ help:
 	@echo "make formal      statistics counter proof"
 	@echo "make cng_port-place, cng_top-place   flow up to detailed placement"
 	@echo "make signoff     every level from a clean checkout, then sign-off"
+	@echo "make handoff     views of both levels, before and after the kit update"
 
 ci:
 	scripts/ci.sh
@@ -33,6 +34,8 @@ pictures: $(cng_top_BUILD)/final.odb $(cng_port_BUILD)/final.odb
 
 include scripts/checks.mk
 include scripts/checks_sim.mk
+include scripts/handoff.mk
+include scripts/kit.mk
 
 # the bump array for the top's drop analysis, from its power grid
 bumps: $(cng_top_BUILD)/floorplan.odb

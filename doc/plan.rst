@@ -484,8 +484,49 @@ follow from them, with the top's share of each path taken out.
      - 2.5 ns
 
 Every partition path into or out of a port starts or ends at a register next
-to its pin, so the partition keeps about 400 ps of its cycle for the wire
-from the pin to the register.
+to its pin. With the 28 ps of setup uncertainty, the partition keeps
+363.2 ps of its cycle behind a face-edge budget of 550 ps, for its port
+buffer, the wire to the register and the register's setup.
+
+A face edge lies at most three partition heights and three channels from
+the hub band (3 x 44.28 + 3 x 4.78 = 147.2 um, for the pair channels of
+partitions 0 and 1 and of 6 and 7). The top crosses the partitions on M7
+and puts a repeater (BUFx4f) in every channel that a net crosses, so no
+wire between two cells runs longer than one partition pitch of 49.06 um
+plus its travel along the channel. At the platform's M7 figures (12.5 ohm
+and 0.147 fF per um), such a segment is 0.61 kohm and 7.2 fF, about 2 ps of
+wire and 10 ps of driver delay at SS, with a slew well under the limit. The
+cycle is shared as follows on the longest path, from the figures of run
+012's flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps at SS
+   * - hub register, clock to output
+     - 70
+   * - hub registers' clock after the partitions' (latest hub register
+       against the partitions' mean)
+     - 48
+   * - two repeaters and the M7 wire between them
+     - 90
+   * - travel along the channels and the hub band, up to half the width
+     - 65
+   * - top's share
+     - 273
+   * - margin of the top within 550 ps
+     - 277
+   * - partition's share: port buffer, one repeater inside the partition
+       and the register's setup
+     - 133
+   * - margin of the partition within 363.2 ps, for the spread of its port
+       registers' clocks (47.1 ps at most) and its hold cells
+     - 230
+
+The outputs (``fb_valid``, ``fb_desc``) take the same items in the other
+order. The top delivers every face-edge input through a repeater or a hub
+cell that its own repair sizes for the slew limit.
 
 Floorplan
 ---------
@@ -585,10 +626,87 @@ The hub's flops are balanced to the partitions' insertion delay.
 clock tree are LVT.
 
 The partition grid has M1 and M2 rails with M5 and M6 straps, and its supply
-pins are its M6 straps. The top has M7 straps that land on those pins and M8
-and M9 straps fed from the bump sites. The static drop limit of 2.5% per rail
-is split as 0.5% inside the partition and 2.0% at the top, since the two add,
+pins are its M6 straps. The top has the same rails and straps in its
+channels and hub, M7 straps that land on the partitions' pins, and M8 and M9
+straps fed from the bump sites. The static drop limit of 2.5% per rail is
+split as 0.5% inside the partition and 2.0% at the top, since the two add,
 and each SRAM is taken at 3 mW.
+
+The top grid is sized from the bump array and the current. The top draws
+184.2 mW at TT (181.0 mW of it in the partitions, run 012), or 263 mA per
+rail at 0.7 V. The pads are 16 um wide at a 43.2 um pitch, ten rows of
+five centred on the die, with the rails alternating along rows and
+columns, so each rail has 25 pads of about 10.5 mA. The top's share of the
+limit is 14.0 mV per rail. Sign-off takes M7 to M9 at 0.401 ohm a square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch of a VSS and VDD pair (um)
+     - Share of the layer per rail
+   * - M9
+     - vertical
+     - 1.6
+     - 1.0
+     - 5.2
+     - 31%
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 5.2
+     - 31%
+   * - M7
+     - vertical
+     - 0.544
+     - 0.096
+     - 10.8
+     - 5%
+
+M8 and M9 carry no signal, so their straps are as wide and as close as the
+kit allows: a strap of 1 um or more needs 1.0 um to its neighbour, and no
+M8 or M9 wire may be wider than 2.0 um. Each rail then covers 31% of each
+layer, and one rail's sheet resistance on one layer is 1.3 ohm a square.
+Every pad spans at least three straps of its rail, so no strap carries more
+than 3.5 mA from a pad.
+
+Sign-off takes each partition's current (about 32 mA per rail) at the
+middle of each of its eight M6 pins per rail. A pin is 0.288 um wide, or
+1.32 ohm per um, so the distance along the pin to the nearest M7 strap
+dominates the drop. A VSS and a VDD strap of 0.544 um therefore straddle
+each partition's centre line, 0.32 um to either side, and the other pairs
+follow at 10.8 um across the die. The channels and the hub use the same
+columns, so each column is one strap from the southern partition to the
+northern one, and power takes one pair in each 10.8 um of M7, which leaves
+the rest to the top's routes over the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut layer
+     - Crossing (um)
+     - Cut pitch (um)
+     - Cuts
+   * - V6 (M6 pin to M7)
+     - 0.544 x 0.288
+     - 0.078
+     - 28
+   * - V7 (M7 to M8)
+     - 0.544 x 1.6
+     - 0.078
+     - 147
+   * - V8 (M8 to M9)
+     - 1.6 x 1.6
+     - 0.114
+     - 196
+
+A cut pitch of 0.078 um keeps V6 and V7 cuts 46 nm apart (the rule is
+45 nm), and the V8 pitch of 0.114 um keeps the M8 to M9 vias within the V8
+rules.
 
 Test
 ----
@@ -626,3 +744,18 @@ be justified by a sign-off report, a review finding or a failing test, and
 its commit message and run record must name that report, finding or test.
 From the freeze on, line and branch coverage are part of the landing
 suite at both levels.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The merge keeps one copy of its output buffer's full flag for each
+       FIFO's pop (``pop_full_q``), next to that FIFO. Each copy follows
+       the same next-state rule from its own value, so the behaviour at the
+       ports is unchanged.
+     - Run 012's sign-off: setup -66.7 ps at SS on 15 endpoints, from the
+       one full flag through weak placement buffers across the hub band to
+       all eight FIFOs' read slots.

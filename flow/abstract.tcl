@@ -11,7 +11,7 @@ set view_model 1
 set ::clock_tree_built 1
 read_constraints func
 set_wire_parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file [extraction_rules]
 
 file mkdir $build/views
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $build/views/$block_name.$corner.lib

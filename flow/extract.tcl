@@ -8,7 +8,7 @@ source $flow_dir/$block_name/setup.tcl
 source $flow_dir/$block_name/backend.tcl
 
 load_libraries
-read_db $build/$::env(ODB)
+read_db [file join $build $::env(ODB)]
 set_wire_parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$::env(SPEF)
+extract_parasitics -ext_model_file [extraction_rules]
+write_spef [file join $build $::env(SPEF)]

@@ -43,7 +43,8 @@ OPENROAD_RUN = openroad -no_init -exit -threads $(THREADS)
 define block_rules
 $(1)_BUILD := $$(FLOW_BUILD)/$(1)
 $(1)_FILES = $$(call design_files,$$($(1)_DESIGN))
-$(1)_SETUP := $$(addprefix $$(FLOW)/$(1)/,setup.tcl floorplan.tcl scan.tcl) $$(wildcard $$(FLOW_PROJECT)/constraints/$(1)_*.sdc)
+$(1)_SETUP := $$(addprefix $$(FLOW)/$(1)/,setup.tcl floorplan.tcl scan.tcl) $$(wildcard $$(FLOW)/$(1)/repeaters.tcl $$(FLOW)/$(1)/power.tcl) \
+  $$(wildcard $$(FLOW_PROJECT)/constraints/$(1)_*.sdc)
 $(1)_LATE_SETUP := $$($(1)_SETUP) $$(FLOW)/$(1)/backend.tcl $$(wildcard $$(FLOW)/$(1)/clock.tcl) $$($(1)_TREE_INPUTS)
 $(1)_ENV = BLOCK=$(1) BUILD=$$($(1)_BUILD)
 $(1)_ECO := $$(wildcard $$(FLOW)/$(1)/eco.tcl)
@@ -107,14 +108,13 @@ $$($(1)_DROUTED): $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/route.stamp
 
 ifneq ($$($(1)_ECO),)
 $$($(1)_BUILD)/eco.stamp: flow-always
-	$$(call stamp,$$($(1)_DROUTED) $$($(1)_ECO) $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+	$$(call stamp,$$($(1)_DROUTED) $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/eco_round.tcl $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
 
 $$($(1)_BUILD)/routed.odb: $$($(1)_DROUTED) $$($(1)_BUILD)/eco.stamp
 	ODB=drouted.odb SPEF=drouted.spef $$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl > $$($(1)_BUILD)/eco_extract.log 2>&1 || \
 	  { tail -20 $$($(1)_BUILD)/eco_extract.log; exit 1; }
-	$$($(1)_ENV) $$(OPENROAD_RUN) $$($(1)_ECO) > $$($(1)_BUILD)/eco.log 2>&1 || { tail -20 $$($(1)_BUILD)/eco.log; exit 1; }
-	ODB=eco_edit.odb STAGE=eco $$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/reroute.tcl > $$($(1)_BUILD)/eco_route.log 2>&1 || \
-	  { tail -20 $$($(1)_BUILD)/eco_route.log; exit 1; }
+	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/eco_round.tcl > $$($(1)_BUILD)/eco.log 2>&1 || { tail -20 $$($(1)_BUILD)/eco.log; exit 1; }
+	ODB=eco_edit.odb STAGE=eco $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco_route.log
 endif
 
 $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def &: $$($(1)_BUILD)/routed.odb $$($(1)_BUILD)/fill.stamp
@@ -208,3 +208,51 @@ floorplan-check-test: $(cng_port_BUILD)/placed.odb
 	echo "floorplan-check-test: the bad case fails on every damaged target"
 
 .PHONY: flow-ci flow-ci-test floorplan-check floorplan-check-test
+
+# The kit update as an ECO on each level's signed database, the partition
+# first: its views serve the top's ECO. The kit's outputs are made by
+# scripts/kit.mk.
+KIT_DIR := $(FLOW_BUILD)/kit
+KIT_FILES := $(addprefix $(KIT_DIR)/,banned.txt setRC.tcl rcx_patterns.rules)
+cng_port_KIT_VIEWS :=
+cng_top_KIT_VIEWS = $(subst $(cng_port_BUILD)/,$(cng_port_KIT_BUILD)/,$(cng_top_VIEWS) $(cng_port_LATENCIES))
+cng_port_KIT_GDS_IN :=
+cng_top_KIT_GDS_IN = $(cng_port_KIT_BUILD)/views/cng_port.lef $(cng_port_KIT_BUILD)/final.gds
+
+define kit_rules
+$(1)_KIT_BUILD := $$(FLOW_BUILD)/$(1)_eco
+$(1)_KIT_ENV = BLOCK=$(1) BUILD=$$($(1)_KIT_BUILD) KIT=$$(KIT_DIR)
+
+$$($(1)_KIT_BUILD)/eco.stamp: flow-always
+	$$(call stamp,$$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$(FLOW)/kit_eco.tcl $$(FLOW)/kit_swap.tcl \
+	  $$(FLOW)/eco.tcl $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP) $$($(1)_ECO),)
+
+$$($(1)_KIT_BUILD)/routed.odb: $$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_BUILD)/eco.stamp
+	ODB=$$($(1)_BUILD)/final.odb SPEF=signed.spef $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl \
+	  > $$($(1)_KIT_BUILD)/extract.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/extract.log; exit 1; }
+	SIGNED=$$($(1)_BUILD)/final.odb $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/kit_eco.tcl > $$($(1)_KIT_BUILD)/eco.log 2>&1 || \
+	  { tail -20 $$($(1)_KIT_BUILD)/eco.log; exit 1; }
+	ODB=eco_edit.odb STAGE=eco $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco_route.log
+
+$$($(1)_KIT_BUILD)/final.odb $$($(1)_KIT_BUILD)/final.def &: $$($(1)_KIT_BUILD)/routed.odb
+	$$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/fill.tcl > $$($(1)_KIT_BUILD)/fill.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/fill.log; exit 1; }
+	ODB=$$($(1)_KIT_BUILD)/final.odb PNG=$$($(1)_KIT_BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $$(FLOW)/image.tcl \
+	  > $$($(1)_KIT_BUILD)/image.log 2>&1
+
+$$($(1)_KIT_BUILD)/final.gds: $$($(1)_KIT_BUILD)/final.def $$($(1)_KIT_GDS_IN)
+	BLOCK=$(1) BUILD=$$($(1)_KIT_BUILD) $$(FLOW)/gds.sh $$($(1)_KIT_GDS_IN) > $$($(1)_KIT_BUILD)/gds.log 2>&1 || \
+	  { tail -20 $$($(1)_KIT_BUILD)/gds.log; exit 1; }
+
+$(1)-eco-final: $$($(1)_KIT_BUILD)/final.odb $$($(1)_KIT_BUILD)/final.gds
+.PHONY: $(1)-eco-final
+endef
+
+$(eval $(call kit_rules,cng_port))
+$(eval $(call kit_rules,cng_top))
+
+# the partition's views after the kit update, one corner per session
+$(cng_top_KIT_VIEWS) &: $(cng_port_KIT_BUILD)/final.odb $(KIT_FILES)
+	for corner in slow fast typical; do \
+	  CORNER=$$corner $(cng_port_KIT_ENV) $(OPENROAD_RUN) $(FLOW)/abstract.tcl \
+	    > $(cng_port_KIT_BUILD)/abstract.$$corner.log 2>&1 || { tail -20 $(cng_port_KIT_BUILD)/abstract.$$corner.log; exit 1; }; \
+	done

@@ -13,6 +13,9 @@ set_wire_parasitics
 global_placement -skip_io -density $place_density
 source $flow_dir/$block_name/scan.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.096
+if {[file exists $flow_dir/$block_name/repeaters.tcl]} {
+  source $flow_dir/$block_name/repeaters.tcl
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # buffers from scan and timing-driven placement get their supplies

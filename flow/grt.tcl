@@ -11,17 +11,7 @@ timing_repair_constraints
 restrict_cells
 set_wire_parasitics
 
-foreach {layer adjustment} $routing_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-# The global router takes the top routing layer over a hardened block as
-# blocked. With one layer more, fully derated so that nothing routes on it,
-# M7 opens over the partitions.
-if {[llength $hard_blocks]} {
-  set above M[expr {[string range $max_layer 1 end] + 1}]
-  set_routing_layers -signal $min_layer-$above -clock $min_clock_layer-$above
-  set_global_routing_layer_adjustment $above 1.0
-}
+global_route_layers
 global_route -congestion_report_file $build/grt.congestion.rpt -verbose
 
 # Repair runs on global-route parasitics, and only the nets that

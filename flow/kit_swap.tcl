@@ -160,23 +160,26 @@ proc kit_columns {pins} {
   return [list $values [expr {(1 << $rows) - 1}]]
 }
 
-# Candidates rank by Vt flavor (the banned cell's first), then by drive: the
-# weakest that drives at least as strongly as the banned cell, so equal or
-# next drive, else the strongest.
+# Candidates rank by footprint (the banned cell's first, so that no cell
+# moves and the frozen placement holds), by Vt flavor (the banned cell's
+# first), then by drive: the weakest that drives at least as strongly as the
+# banned cell, so equal or next drive, else the strongest.
 proc kit_rank {candidates cell} {
   set ranked {}
   foreach candidate $candidates {
+    set other_footprint [expr {abs([dict get $candidate area] - [dict get $cell area]) > 1e-6}]
     set other_flavor [expr {[dict get $candidate flavor] ne [dict get $cell flavor]}]
     set drive [dict get $candidate drive]
     set weaker [expr {$drive > [dict get $cell drive] * 1.001}]
     set order [expr {$weaker ? $drive : -$drive}]
-    lappend ranked [list $other_flavor $weaker $order [dict get $candidate area] $candidate]
+    lappend ranked [list $other_footprint $other_flavor $weaker $order [dict get $candidate area] $candidate]
   }
+  set ranked [lsort -real -index 4 $ranked]
   set ranked [lsort -real -index 3 $ranked]
-  set ranked [lsort -real -index 2 $ranked]
+  set ranked [lsort -integer -index 2 $ranked]
   set ranked [lsort -integer -index 1 $ranked]
   set ranked [lsort -integer -index 0 $ranked]
-  return [lmap entry $ranked {lindex $entry 4}]
+  return [lmap entry $ranked {lindex $entry 5}]
 }
 
 # a permitted cell with the same pins and function

@@ -122,8 +122,12 @@ proc buffer_bare_ports {cell} {
         set bare [expr {$bare || [is_logic [$iterm getInst]]}]
       }
     } else {
+      # Each output needs a driver of its own: outputs that share a net or a
+      # tie cell join at the top's nets through the partition's metal.
       set driver [$net getFirstOutput]
-      set bare [expr {$driver ne "NULL" && [is_logic [$driver getInst]]}]
+      set shared [expr {[llength [$net getBTerms]] > 1
+        || ($driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]])}]
+      set bare [expr {$shared || ($driver ne "NULL" && [is_logic [$driver getInst]])}]
       set pins [list -load_pins $port]
     }
     if {$bare} {
@@ -133,4 +137,18 @@ proc buffer_bare_ports {cell} {
     }
   }
   puts "ports: $count buffers added"
+}
+
+# The global router takes the top routing layer over a hardened block as
+# blocked. With one layer more, fully derated so that nothing routes on it,
+# the top routing layer opens over the partitions.
+proc global_route_layers {} {
+  foreach {layer adjustment} $::routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[llength $::hard_blocks]} {
+    set above M[expr {[string range $::max_layer 1 end] + 1}]
+    set_routing_layers -signal $::min_layer-$above -clock $::min_clock_layer-$above
+    set_global_routing_layer_adjustment $above 1.0
+  }
 }

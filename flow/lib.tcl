@@ -19,6 +19,27 @@ proc kit_libraries {corner} {
   return $files
 }
 
+# The kit update's ECO reads the partitions' views from their ECO builds.
+proc block_views {name} {
+  set suffix [expr {[info exists ::env(KIT)] ? "_eco" : ""}]
+  return $::env(FLOW_BUILD)/$name$suffix/views
+}
+
+# the kit update's RC data in place of the platform's
+proc layer_rc_file {} {
+  if {[info exists ::env(KIT)]} {
+    return $::env(KIT)/setRC.tcl
+  }
+  return $::platform/setRC.tcl
+}
+
+proc extraction_rules {} {
+  if {[info exists ::env(KIT)]} {
+    return $::env(KIT)/rcx_patterns.rules
+  }
+  return $::platform/rcx_patterns.rules
+}
+
 # Both corners are loaded unless a view is written. The SRAM has a typical
 # view only, so that view stands in at both corners and carries the SDC's
 # derate. Hardened blocks come as the LEF and Liberty of their own views.
@@ -31,7 +52,7 @@ proc load_libraries {{corners {slow fast}}} {
     read_lef $::platform/lef/$name.lef
   }
   foreach name $::hard_blocks {
-    read_lef $::env(FLOW_BUILD)/$name/views/$name.lef
+    read_lef [block_views $name]/$name.lef
   }
   define_corners {*}$corners
   set ::corners $corners
@@ -43,7 +64,7 @@ proc load_libraries {{corners {slow fast}}} {
       read_liberty -corner $corner $::platform/lib/NLDM/$name.lib
     }
     foreach name $::hard_blocks {
-      read_liberty -corner $corner $::env(FLOW_BUILD)/$name/views/$name.$corner.lib
+      read_liberty -corner $corner [block_views $name]/$name.$corner.lib
     }
   }
 }
@@ -123,7 +144,7 @@ proc outside_row_within {spans heights x y reach} {
 }
 
 proc set_wire_parasitics {} {
-  source $::platform/setRC.tcl
+  source [layer_rc_file]
   set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
 }
 
@@ -132,6 +153,12 @@ proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
   if {!$::allow_slvt} {
     set_dont_use {*_ASAP7_75t_SL}
+  }
+  if {[info exists ::env(KIT)]} {
+    set file [open $::env(KIT)/banned.txt]
+    set banned [split [string trim [read $file]] "\n"]
+    close $file
+    set_dont_use [get_lib_cells [lmap name $banned {string cat */ $name}]]
   }
 }
 

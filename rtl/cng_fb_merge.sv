@@ -36,6 +36,7 @@ module cng_fb_merge
   logic                                  out_read_slot_q;
   logic                                  out_valid_q;
   logic                                  out_full_q;
+  logic      [PARTITIONS-1:0]            pop_full_q;
   logic                                  out_taken;
   logic                                  transfer_q;
 
@@ -91,7 +92,7 @@ module cng_fb_merge
   // served partition as they stand after this cycle. An entry then moves in
   // every cycle in which the output buffer has room.
   assign move = (grant_q[0] != '0) & ~out_full_q;
-  assign pop = grant_q[0] & {PARTITIONS{~out_full_q}};
+  assign pop = grant_q[0] & ~pop_full_q;
   assign first_waiting = first_set(head_valid_next);
 
   // Each copy of the grant selects a third of the bits, and copy 0 also
@@ -163,6 +164,19 @@ module cng_fb_merge
       out_valid_q <= move | out_full_q | (out_valid_q & ~out_taken);
       out_full_q <= (out_full_q | (out_valid_q & move)) & ~out_taken;
       transfer_q <= out_taken;
+    end
+  end
+
+  // Each FIFO pops on a copy of the full flag of its own, which can stand
+  // beside it. One flag driving all eight FIFOs across the hub band missed
+  // setup. Every copy follows its own value, so synthesis keeps them apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_full_q <= '0;
+    end else begin
+      for (int port = 0; port < PARTITIONS; port++) begin
+        pop_full_q[port] <= (pop_full_q[port] | (out_valid_q & move)) & ~out_taken;
+      end
     end
   end
 

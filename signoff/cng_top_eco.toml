@@ -15,7 +15,9 @@ gds = "build/cng_top_eco/final.gds"
 # partitions are held fixed by the ECO stage instead.
 [frozen]
 start = "build/cng_top/final.odb"
-keep = ["ports", "logic", "outline", "pins", "pin_order"]
+keep = ["ports", "logic", "outline", "pins", "pin_order", "placement"]
+except = ["FILLER_*"]
+reason = "fill and decap carry only their rails and are placed again after the ECO's routing, in the gaps that the new buffers leave; every other cell of the signed database, the macros included, keeps its place, since sizing keeps each cell's footprint"
 
 # timing at the kit update's extraction rules, M2 to M6 at 108% capacitance
 [[corner]]

@@ -3,7 +3,10 @@ set port_buffer BUFx2_ASAP7_75t_L
 
 # clock tree
 set macro_clock_pins {}
-set hold_margin 10
+# Sign-off read hold 11.9 ps short at FF on the partitions' feedback outputs
+# into the hub FIFOs, where the flow's last estimate had read them met at a
+# margin of 10 ps (run 012), so the margin grows by more than that gap.
+set hold_margin 25
 
 # routing
 # Over the partitions only M7 is open, with no pins to reach, so the
