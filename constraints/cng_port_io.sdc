@@ -23,10 +23,14 @@ set_output_delay {*}$core_side -max 415 [get_ports {fwd_valid fwd_desc[*] fwd_ma
 set_output_delay {*}$core_side -min 0 [get_ports {fwd_valid fwd_desc[*] fwd_mark fwd_telem[*]}]
 
 # core_clk, face edge
+# Face-edge inputs come from hub registers, whose clocks the top balances
+# to the partitions' mean, so none arrives before a register's clock to
+# output at FF less the hub's spread.
 set face_inputs [get_ports {core_rst fb_credit tod_ns[*] port_index[*]}]
 set face_outputs [get_ports {fb_valid fb_desc[*]}]
+set face_input_min 15
 set_input_delay {*}$core_side -max 550 $face_inputs
-set_input_delay {*}$core_side -min 0 $face_inputs
+set_input_delay {*}$core_side -min $face_input_min $face_inputs
 set_output_delay {*}$core_side -max 550 $face_outputs
 set_output_delay {*}$core_side -min 0 $face_outputs
 
@@ -34,7 +38,7 @@ set_output_delay {*}$core_side -min 0 $face_outputs
 set ring_inputs [get_ports {ring_rst ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring_side -max 5000 $ring_inputs
-set_input_delay {*}$ring_side -min 0 $ring_inputs
+set_input_delay {*}$ring_side -min $face_input_min $ring_inputs
 set_output_delay {*}$ring_side -max 5000 $ring_outputs
 set_output_delay {*}$ring_side -min 0 $ring_outputs
 

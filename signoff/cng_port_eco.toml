@@ -46,24 +46,24 @@ output_ns = [0.0, 0.415]
 
 [[timing.port]]
 name = "fb_*"
-input_ns = [0.0, 0.55]
+input_ns = [0.015, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "tod_ns"
-input_ns = [0.0, 0.55]
+input_ns = [0.015, 0.55]
 
 [[timing.port]]
 name = "port_index"
-input_ns = [0.0, 0.55]
+input_ns = [0.015, 0.55]
 
 [[timing.port]]
 name = "core_rst"
-input_ns = [0.0, 0.55]
+input_ns = [0.015, 0.55]
 
 [[timing.port]]
 name = "ring_*"
-input_ns = [0.0, 5.0]
+input_ns = [0.015, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]

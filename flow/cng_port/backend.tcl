@@ -10,15 +10,16 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 10
 set clock_cluster_diameter 15
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-# Flat timing reads hold inside a partition a few picoseconds worse than the
-# partition alone, and extraction after routing read one endpoint 1.3 ps
-# worse than the margin of 10 ps left on estimated wires, so the margin
-# covers both.
-set hold_margin 15
+# The ECO round repairs hold again on the extracted wires, with the margin
+# that flat timing needs, so this margin covers only the error of the
+# estimated wires. At 15 ps the partition carried 2,972 hold cells (run
+# 009), 3.1 points of its utilization.
+set hold_margin 8
 # Leaf nets behind a clock gate reached 115 um along the face edge and 82.9
 # ps of slew at TT on their far pins; a clock wire longer than this gets a
-# buffer.
-set clock_max_wire 40
+# buffer. The limit stays above the designed tree's trunk and upper levels,
+# since a repeater on one branch alone undoes their balance.
+set clock_max_wire 100
 # Two outputs were driven by an INVx1 over 95 um of wire (420 ps at SS); a
 # signal wire longer than this gets a repeater.
 set max_wire_length 60
