@@ -41,13 +41,26 @@ include scripts/kit.mk
 bumps: $(cng_top_BUILD)/floorplan.odb
 	ODB=$< OUT=signoff/cng_top.bumps.toml openroad -no_init -exit scripts/bump_sites.tcl
 
+# A pad over a grid that lost M9 straps must stop the generator.
+bumps-test: $(cng_top_BUILD)/floorplan.odb
+	@log=$(cng_top_BUILD)/bumps_test.log; \
+	if ODB=$< OUT=$(cng_top_BUILD)/bumps_test.toml DAMAGE=tests/cases/bump_sites/damage.tcl \
+	    openroad -no_init -exit scripts/bump_sites.tcl > $$log 2>&1; then \
+	  echo "bumps-test: the damaged grid passed"; exit 1; fi; \
+	grep -q "lands on [0-2] VDD straps" $$log || { echo "bumps-test: failed for another reason"; tail -5 $$log; exit 1; }; \
+	echo "bumps-test: $$(grep -o 'pad at .* straps' $$log | head -1)"
+
 # Every level from its RTL to GDS, then sign-off and the own checks. A
 # failing step stops nothing after it, and fails the target at the end.
+# The kit update's ECO follows on the signed databases, the partition first.
 signoff: cng_port-final
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/cng_port.toml || status=1; \
 	{ $(MAKE) cng_top-final && $(SIGNOFF_RUN) signoff/cng_top.toml; } || status=1; \
 	$(MAKE) signoff-checks || status=1; \
+	{ $(MAKE) cng_port-eco-final && $(SIGNOFF_RUN) signoff/cng_port_eco.toml; } || status=1; \
+	{ $(MAKE) cng_top-eco-final && $(SIGNOFF_RUN) signoff/cng_top_eco.toml; } || status=1; \
+	$(MAKE) signoff-checks ECO=1 || status=1; \
 	exit $$status
 
-.PHONY: bumps signoff
+.PHONY: bumps bumps-test signoff

@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below comes with
 the case that fails, and the plan was changed as given. A second reading of
-the plan against the requirements gave findings S1 and S2. Bench runs are
-named by their ``+test`` argument.
+the plan against the requirements gave findings S1 and S2, and a review of
+the closure changes (the top's power grid, the port budgets with the
+planned repeaters, and the merge's full-flag copies), which read only the
+requirements and the changed plan, gave C1 to C7. Bench runs are named by
+their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +132,60 @@ named by their ``+test`` argument.
        format, increment and time reference.
      - bench ``profile_rewrite`` (ToD load across a carry and read-back); the increment error is
        computed in the specification
+   * - C1
+     - Each partition's current enters the top grid through the M7 pair on
+       its centre line, and only five pads per rail stand on that line.
+       A resistor model of the grid as planned (an estimate, not sign-off)
+       reads 14.6 to 19.6 mV per rail against the top's 14.0 mV, the
+       centre pads carrying 24 to 39 mA.
+     - high
+     - Six columns of pads at 41.6 um, 30 per rail, in place of five at
+       43.2 um. Sign-off's drop on run 012's layout with the new grid had
+       read 1.71% (12.0 mV) with five columns.
+     - sign-off's drop check on run 012's layout with the new grid and six
+       columns (run 013), and on the rebuilt top (run 014)
+   * - C2
+     - The plan did not say whether each SRAM's 3 mW lies inside the
+       partitions' 181.0 mW. Outside it, each rail would carry 366 mA.
+     - low
+     - It is inside: sign-off's power takes each SRAM at 3 mW in the
+       partition's figure. Stated in the plan.
+     - sign-off's power check at the partition (run 014)
+   * - C3
+     - 43.2 um is 8 strap pitches plus 1.6 um, so pads slide against the
+       straps from column to column, and some land on only two whole
+       straps of their rail.
+     - low
+     - A pad pitch of 41.6 um, eight strap pairs.
+     - ``scripts/bump_sites.tcl`` stops on a pad with fewer than three
+       straps (``make bumps-test``)
+   * - C4
+     - The plan quoted the V6 and V7 cut rules and the M8 and M9 width
+       limit wrongly.
+     - low
+     - Quoted from the technology LEF: V6 34 nm, V7 46 nm, 2.0 um on M8.
+     - text only
+   * - C5
+     - A BUFx4f at SS into 8.2 fF takes 30 to 39 ps, not the 10 ps that
+       the plan gave, and a repeater in every channel would put three on
+       the longest path.
+     - low
+     - Repeater delay corrected. A chain ends at the hub band, so the
+       longest path has two repeaters, as the budget table counts.
+     - top setup at SS and flat timing (run 014)
+   * - C6
+     - No minimum delay is budgeted at any boundary, so a partition signed
+       off alone cannot see the hold requirement of the top's paths.
+     - low
+     - Face-edge and ring inputs arrive no earlier than 15 ps at the
+       partition (constraints and sign-off budgets). The top's hold on the
+       partitions' views and flat timing at FF judge the rest.
+     - top hold at FF and flat timing (run 014)
+   * - C7
+     - Every full-flag copy clears on an output pop, so ``fb_ready`` now
+       reaches nine registers across the hub band, where the plan said it
+       reached only the output buffer.
+     - low
+     - The plan's merge paragraph says so. About 210 of the 443 ps left
+       are needed.
+     - top setup at SS on ``fb_ready`` (run 014)

@@ -441,8 +441,10 @@ among eight registered heads. A round-robin arbiter moves one entry per
 cycle from the heads into a 2-entry output buffer while that buffer has
 room. A credit reaches the partition's count three cycles after its entry
 leaves the head. It starts from the
-partition after the one last served. ``fb_ready`` reaches only that output
-buffer. Each entry that leaves a FIFO returns a credit to its partition.
+partition after the one last served. ``fb_ready`` reaches the output
+buffer and the full flag's copies, one beside each FIFO, which decide the
+FIFOs' pops. Each entry that leaves a FIFO returns a credit to its
+partition.
 
 Port budgets
 ------------
@@ -495,9 +497,11 @@ and puts a repeater (BUFx4f) in every channel that a net crosses, so no
 wire between two cells runs longer than one partition pitch of 49.06 um
 plus its travel along the channel. At the platform's M7 figures (12.5 ohm
 and 0.147 fF per um), such a segment is 0.61 kohm and 7.2 fF, about 2 ps of
-wire and 10 ps of driver delay at SS, with a slew well under the limit. The
-cycle is shared as follows on the longest path, from the figures of run
-012's flat timing.
+wire and 30 to 40 ps of repeater delay at SS, with a slew well under the
+limit. A chain ends at the hub band, whose cells the placer puts next to
+the channel that the net arrives by, so the longest path has two
+repeaters. The cycle is shared as follows on the longest path, from the
+figures of run 012's flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -633,10 +637,12 @@ split as 0.5% inside the partition and 2.0% at the top, since the two add,
 and each SRAM is taken at 3 mW.
 
 The top grid is sized from the bump array and the current. The top draws
-184.2 mW at TT (181.0 mW of it in the partitions, run 012), or 263 mA per
-rail at 0.7 V. The pads are 16 um wide at a 43.2 um pitch, ten rows of
-five centred on the die, with the rails alternating along rows and
-columns, so each rail has 25 pads of about 10.5 mA. The top's share of the
+184.2 mW at TT (181.0 mW of it in the partitions, each SRAM's 3 mW
+included, run 012), or 263 mA per rail at 0.7 V. The pads are 16 um wide
+at a 41.6 um pitch (eight strap pairs, so every pad meets the straps
+alike), ten rows of
+six centred on the die, with the rails alternating along rows and
+columns, so each rail has 30 pads of about 8.8 mA. The top's share of the
 limit is 14.0 mV per rail. Sign-off takes M7 to M9 at 0.401 ohm a square.
 
 .. list-table::
@@ -669,10 +675,10 @@ limit is 14.0 mV per rail. Sign-off takes M7 to M9 at 0.401 ohm a square.
 
 M8 and M9 carry no signal, so their straps are as wide and as close as the
 kit allows: a strap of 1 um or more needs 1.0 um to its neighbour, and no
-M8 or M9 wire may be wider than 2.0 um. Each rail then covers 31% of each
+M8 wire may be wider than 2.0 um. Each rail then covers 31% of each
 layer, and one rail's sheet resistance on one layer is 1.3 ohm a square.
 Every pad spans at least three straps of its rail, so no strap carries more
-than 3.5 mA from a pad.
+than 3 mA from a pad.
 
 Sign-off takes each partition's current (about 32 mA per rail) at the
 middle of each of its eight M6 pins per rail. A pin is 0.288 um wide, or
@@ -704,9 +710,9 @@ the rest to the top's routes over the partitions.
      - 0.114
      - 196
 
-A cut pitch of 0.078 um keeps V6 and V7 cuts 46 nm apart (the rule is
-45 nm), and the V8 pitch of 0.114 um keeps the M8 to M9 vias within the V8
-rules.
+A cut pitch of 0.078 um keeps V6 cuts 46 nm apart (the rule is 34 nm)
+and V7 cuts at their rule of 46 nm, and the V8 pitch of 0.114 um keeps the
+M8 to M9 vias within the V8 rules. The width limit of 2.0 um is M8's.
 
 Test
 ----

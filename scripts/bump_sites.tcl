@@ -1,14 +1,18 @@
 # usage: ODB=top.odb OUT=signoff/cng_top.bumps.toml openroad -no_init -exit scripts/bump_sites.tcl
 # Writes the bump array as sign-off's IR-drop sources: points on each rail's
 # M9 straps under its own pads.
-set pitch 43.2
+# The pitch is eight M9 strap pairs, so every pad meets the straps alike.
+set pitch 41.6
 set pad 16.0
-set columns 5
+set columns 6
 set points_per_strap 5
 set min_straps 3
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
+if {[info exists ::env(DAMAGE)]} {
+  source $::env(DAMAGE)
+}
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
@@ -31,7 +35,7 @@ foreach rail {VDD VSS} {
 # The array is centred on the die, and the rails alternate along rows and
 # columns. Every M9 strap of the pad's rail whose centre line lies under the
 # pad takes points spread over the pad's height.
-set rows [expr {int(($height - $pad) / $pitch) + 1}]
+set rows [expr {int(($height - 2 * $pad) / $pitch) + 1}]
 set x0 [expr {($width - ($columns - 1) * $pitch) / 2}]
 set y0 [expr {($height - ($rows - 1) * $pitch) / 2}]
 if {$x0 < $pad / 2} {
