@@ -39,3 +39,33 @@ proc detailed_route {args} {
   }
   detailed_route_unbounded {*}$args -droute_end_iter 44 -drc_report_iter_step 8
 }
+
+# Hold cells at the hub FIFO inputs stood at the partitions' end of the
+# wires and drove them, with up to 0.5 ns of slew at SS on the trial's
+# global routes. Each hold cell with one load moves next to that load, and
+# hold is repaired once more for the delay that the move takes away.
+rename repair_hold repair_hold_cells
+proc repair_hold {} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_hold_cells
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "hold: $moved hold cells moved next to their loads"
+  repair_hold_cells
+}

@@ -123,7 +123,10 @@ proc net_pins {net} {
 
 # Each chain runs outward from the driver's station: a repeater in every
 # station up to the one before the farthest load, each driving the loads
-# of its station and the next repeater.
+# of its station and the next repeater. A partition's output, which a
+# small port buffer drives, gets a repeater of its own beside its pin as
+# soon as any load lies beyond its own channel; repair sizes the hub's
+# drivers itself.
 set master [[ord::get_db] findMaster $repeater_cell]
 set count 0
 set planned 0
@@ -145,6 +148,7 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || [string match TIE* [[[[lindex $driver 0] getInst] getMaster] getName]]} continue
   set origin [lindex $driver 1]
+  set from_partition [[[[lindex $driver 0] getInst] getMaster] isBlock]
   foreach direction {-1 1} {
     set loads {}
     set far $origin
@@ -156,7 +160,8 @@ foreach net [$block getNets] {
         set far [expr {$direction > 0 ? max($far, [lindex $pin 1]) : min($far, [lindex $pin 1])}]
       }
     }
-    if {abs($far - $origin) < 2} continue
+    set first [expr {$from_partition ? $origin : $origin + $direction}]
+    if {$far == $origin || ($far - $first) * $direction < 1} continue
     incr planned
     # The chain follows the partitions' pins, which stand at one x in
     # every copy.
@@ -168,9 +173,9 @@ foreach net [$block getNets] {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set next ""
-    for {set station [expr {$far - $direction}]} {$station != $origin} {incr station [expr {-$direction}]} {
+    for {set station [expr {$far - $direction}]} {($station - $first) * $direction >= 0} {incr station [expr {-$direction}]} {
       set targets {}
-      if {[dict exists $loads $station]} {
+      if {$station != $origin && [dict exists $loads $station]} {
         lappend targets {*}[lmap pin [dict get $loads $station] {lindex $pin 0}]
       }
       if {$station == $far - $direction && [dict exists $loads $far]} {
