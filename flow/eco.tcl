@@ -79,6 +79,7 @@ proc mend_hold {cell} {
 # With footprint matching, sizing keeps every cell's outline, so only the
 # buffers that repair adds move.
 proc eco_repair {{match_footprint 0}} {
+  set ::eco_sizes [cell_states]
   set sizing [expr {$match_footprint ? "-match_cell_footprint" : ""}]
   foreach step $::eco_steps {
     switch $step {
@@ -94,15 +95,48 @@ proc eco_repair {{match_footprint 0}} {
   }
 }
 
-proc eco_close {} {
+# With keep_places, no cell of the start moves: a cell that repair resized
+# and that no longer fits where it stands takes its size from before the
+# repair back.
+proc eco_fit_resized {} {
   set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_cells $name]} continue
+    set old [lindex [dict get $::eco_sizes $name] 0]
+    if {$old eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry low high other
+      if {$other ne $inst && [dict exists $::eco_cells [$other getName]] && $low < [$box xMax] && $high > [$box xMin]} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        puts "eco: [$inst getName] keeps $old, since its new size overlaps [$other getName]"
+        incr reverted
+        break
+      }
+    }
+  }
+  puts "eco: $reverted resized cells keep their old size"
+}
+
+proc eco_close {{keep_places 0}} {
+  set block [ord::get_db_block]
+  if {$keep_places} {
+    eco_fit_resized
+  }
 
   # Only the new and resized cells move in legalization.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::eco_cells $name] && [lindex [dict get $::eco_cells $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $::eco_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && ($keep_places || [lindex [dict get $::eco_cells $name] 0] eq [[$inst getMaster] getName])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -17,7 +17,7 @@ report_hold kit_unrepaired
 
 swap_banned_cells $::env(KIT)/banned.txt
 eco_repair 1
-eco_close
+eco_close 1
 
 report_stage kit
 report_hold kit
