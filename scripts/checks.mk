@@ -2,9 +2,10 @@ CHECKS_BUILD := $(FLOW_BUILD)/checks-sta
 CHECKS := $(FLOW_PROJECT)/scripts
 CHECKS_CASES := $(FLOW_PROJECT)/tests/cases
 
-# Every check reads the final layouts and the full sign-off runs. PLACED=1
-# reads the placed databases instead, with estimated parasitics and ideal
-# clocks, to try the checks before routing; it signs off nothing.
+# Every check reads the final layouts and the full sign-off runs, and ECO=1
+# those of the kit update's ECO. PLACED=1 reads the placed databases
+# instead, with estimated parasitics and ideal clocks, to try the checks
+# before routing; it signs off nothing.
 ifeq ($(PLACED),1)
 CHECKS_OUT := $(CHECKS_BUILD)/placed
 CHECKS_PORT_RUN := $(CHECKS_OUT)/cng_port
@@ -12,6 +13,13 @@ CHECKS_TOP_RUN := $(CHECKS_OUT)/cng_top
 CHECKS_PORT_ODB ?= $(FLOW_BUILD)/cng_port/placed.odb
 CHECKS_TOP_ODB ?= $(FLOW_BUILD)/cng_top/placed.odb
 CHECKS_FLAT_ENV := IDEAL_CLOCKS=1
+else ifeq ($(ECO),1)
+CHECKS_OUT := $(CHECKS_BUILD)/eco
+CHECKS_PORT_RUN := $(FLOW_BUILD)/signoff/cng_port_eco
+CHECKS_TOP_RUN := $(FLOW_BUILD)/signoff/cng_top_eco
+CHECKS_PORT_ODB := $(FLOW_BUILD)/cng_port_eco/final.odb
+CHECKS_TOP_ODB := $(FLOW_BUILD)/cng_top_eco/final.odb
+CHECKS_FLAT_ENV :=
 else
 CHECKS_OUT := $(CHECKS_BUILD)/final
 CHECKS_PORT_RUN := $(FLOW_BUILD)/signoff/cng_port
@@ -86,7 +94,7 @@ latency-check:
 
 # Every check runs, each ends in one verdict line, and the target fails when
 # any of them failed.
-CHECKS_SIGNOFF := flat-timing slvt-share partition-utilization latency-check scan-flush four-state
+CHECKS_SIGNOFF := flat-timing slvt-share partition-utilization latency-check scan-flush four-state $(if $(filter 1,$(ECO)),banned-check)
 signoff-checks:
 	@mkdir -p $(CHECKS_OUT)
 	@failed=0; \

@@ -1,6 +1,7 @@
 CHECKS_SIM := $(FLOW_BUILD)/checks-sim
-PORT_NETLIST ?= $(FLOW_BUILD)/signoff/cng_port/layout/final.v
-TOP_NETLIST ?= $(FLOW_BUILD)/signoff/cng_top/layout/final.v
+CHECKS_LEVEL_SUFFIX := $(if $(filter 1,$(ECO)),_eco)
+PORT_NETLIST ?= $(FLOW_BUILD)/signoff/cng_port$(CHECKS_LEVEL_SUFFIX)/layout/final.v
+TOP_NETLIST ?= $(FLOW_BUILD)/signoff/cng_top$(CHECKS_LEVEL_SUFFIX)/layout/final.v
 SCAN_FLUSH := $(FLOW_PROJECT)/scripts/scan_flush.py
 FOUR_STATE := $(FLOW_PROJECT)/scripts/four_state.py
 

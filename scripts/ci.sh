@@ -90,6 +90,8 @@ formal_group() {
   step formal_bad_case formal_bad_case
   step four_state make four-state
   step four_state_bad_cases make four-state-test
+  step kit_update make kit-update
+  step kit_update_bad_cases make kit-update-test
 }
 
 function_group &
