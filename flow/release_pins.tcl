@@ -3,7 +3,9 @@
 set build $::env(BUILD)
 read_db $build/$::env(ODB)
 set block [ord::get_db_block]
-foreach pin $::env(PINS) {
+# the router prints names with escaped brackets, which a Tcl list would
+# unescape
+foreach pin [regexp -all -inline {\S+} $::env(PINS)] {
   set index [string last / $pin]
   set inst_name [string range $pin 0 [expr {$index - 1}]]
   set inst [$block findInst $inst_name]

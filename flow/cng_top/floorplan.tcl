@@ -56,8 +56,13 @@ foreach item $stack {
   set y [expr {$y - $channel}]
 }
 
-cut_rows
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+# The rows reach to within two rows of the partitions: with the tap
+# inserter's default halo of 2 um, each channel between partitions kept one
+# row, too few for the repeaters and clock nodes that it holds.
+set partition_halo 0.54
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # The top's own logic is the hub, fenced to its band and the channels on
 # either side. The few cells outside u_hub (strap ties) join it, since the
