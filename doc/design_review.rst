@@ -170,8 +170,9 @@ their ``+test`` argument.
        the plan gave, and a repeater in every channel would put three on
        the longest path.
      - low
-     - Repeater delay corrected. A chain ends at the hub band, so the
-       longest path has two repeaters, as the budget table counts.
+     - Repeater delay corrected. A chain ends at the hub band; with the
+       repeater beside each partition output that was added later, the
+       longest path has three, and the budget table counts them.
      - top setup at SS and flat timing (run 014)
    * - C6
      - No minimum delay is budgeted at any boundary, so a partition signed

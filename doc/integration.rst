@@ -116,12 +116,12 @@ share of each path (Pongola-CNG specification, section Port budgets).
      - ``core_rst``, ``fb_credit``, ``tod_ns[31:0]``, ``port_index[2:0]`` in,
        ``fb_valid``, ``fb_desc[95:0]`` out
      - ``core_clk``
-     - 550 ps input or output delay
+     - 550 ps input or output delay; inputs arrive no earlier than 15 ps
    * - face
      - ``ring_rst``, ``ring_in_valid``, ``ring_in_data[55:0]`` in,
        ``ring_out_valid``, ``ring_out_data[55:0]`` out
      - ``ring_clk``
-     - 5 ns
+     - 5 ns; inputs arrive no earlier than 15 ps
    * - face
      - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - chain's clock
@@ -283,10 +283,13 @@ from which the top's clock tree balances the hub. The views are written
 with no driving cell on the clock pins, which the model would otherwise
 count into every arc.
 
-The hand-off target ``make handoff`` will build, for each level before and
-after the kit-update ECO, into ``build/handoff/``: the database, GDS, LEF,
-Liberty for SS, TT and FF, the netlist, SPEF for each corner and SDC for
-each mode.
+``make handoff`` builds, for each level before and after the kit-update
+ECO, into ``build/handoff/<level>/``: the database, GDS, LEF, Liberty for
+SS, TT and FF (one session a corner), the netlist, the SPEF and the SDC of
+each mode, written with the clock tree built, with a manifest of the files'
+checksums and the commit that built them. The kit gives one extraction
+rules file, so one SPEF serves every corner. The constraints and the kit
+update's script and outputs are copied beside them.
 
 Kit update
 ----------
@@ -302,14 +305,23 @@ databases. The update:
 * raises the unit capacitance of M2 to M6 by 8%, in the flow's RC settings
   and in the extraction rules that sign-off reads.
 
-The ECO replaces every banned instance and then repairs timing and electrical
-misses at the new capacitance. It keeps the partition outlines, the pin
-positions, the SRAM and partition placement and the latency of 12 cycles, so
-the pin tables and outline above hold after it. Clock insertion delays and
-the views' timing will change. It must leave no banned instance at either
-level and meet every target with the new capacitance, and it will have
-its own sign-off configuration at each level, with the same limits. The ECO
-has not been run, and none of its results are known yet.
+``scripts/kit_update.py`` reads the Liberty files that the flow loads and
+the platform's RC data, and writes the banned list, the flow's layer RC and
+the extraction rules into ``build/kit/`` (``make kit-update``). The ECO
+(``flow/kit_eco.tcl``, ``make cng_port-eco-final`` and then
+``make cng_top-eco-final``) starts from each level's signed database. It
+swaps every banned instance for a permitted cell of the same function and
+footprint where the kit has one (``BUFx2_ASAP7_75t_SL`` becomes
+``BUFx2_ASAP7_75t_L``), repairs slew, setup and hold on wires extracted
+with the new capacitance, and routes again only the nets whose cells
+changed. Every cell of the signed database keeps its place, so the
+partition outline, pins, SRAM and partition placement and the latency of
+12 cycles stay as they are. The top's ECO reads the partition's ECO views
+from ``build/cng_port_eco/views/``. Each level has its own sign-off
+configuration (``signoff/cng_port_eco.toml``, ``signoff/cng_top_eco.toml``)
+with the same limits, the kit's extraction rules at every corner and a
+frozen table that holds the ports, logic, outline, pins, pin order and
+placement of the signed database.
 
 Sign-off status
 ---------------

@@ -493,15 +493,16 @@ buffer, the wire to the register and the register's setup.
 A face edge lies at most three partition heights and three channels from
 the hub band (3 x 44.28 + 3 x 4.78 = 147.2 um, for the pair channels of
 partitions 0 and 1 and of 6 and 7). The top crosses the partitions on M7
-and puts a repeater (BUFx4f) in every channel that a net crosses, so no
-wire between two cells runs longer than one partition pitch of 49.06 um
-plus its travel along the channel. At the platform's M7 figures (12.5 ohm
+and puts a repeater (BUFx4f) in every channel that a net crosses, and one
+beside a partition's output pin whenever a load lies beyond that pin's
+channel, so no wire between two cells runs longer than one partition pitch
+of 49.06 um plus its travel along the channel. At the platform's M7 figures (12.5 ohm
 and 0.147 fF per um), such a segment is 0.61 kohm and 7.2 fF, about 2 ps of
 wire and 30 to 40 ps of repeater delay at SS, with a slew well under the
 limit. A chain ends at the hub band, whose cells the placer puts next to
-the channel that the net arrives by, so the longest path has two
-repeaters. The cycle is shared as follows on the longest path, from the
-figures of run 012's flat timing.
+the channel that the net arrives by, so the longest path, feedback from
+partitions 0 and 1, has three repeaters. The cycle is shared as follows
+on that path, from the figures of run 012's flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -513,14 +514,14 @@ figures of run 012's flat timing.
    * - hub registers' clock after the partitions' (latest hub register
        against the partitions' mean)
      - 48
-   * - two repeaters and the M7 wire between them
-     - 90
+   * - three repeaters and the M7 wire between them
+     - 125
    * - travel along the channels and the hub band, up to half the width
      - 65
    * - top's share
-     - 273
+     - 308
    * - margin of the top within 550 ps
-     - 277
+     - 242
    * - partition's share: port buffer, one repeater inside the partition
        and the register's setup
      - 133
@@ -614,8 +615,10 @@ cells, the hub and the buffers in the channels, take 4,137 um2 at placement
 (run 010) and 4,834 um2 in the final database (run 012). The die height is
 then eight partitions, the hub and ten equal channels (one at each end and
 one between neighbours), so a die of 239.9 x 432.0 um has channels of
-4.8 um, under the 12 um limit. The top routes on M1 to M7 and crosses the
-partitions on M7 only.
+4.8 um, under the 12 um limit. The rows and taps of the channels keep
+0.54 um from the partitions, so each channel has 15 rows for the repeaters
+and clock nodes. The top routes on M1 to M7 and crosses the partitions on
+M7 only.
 
 Clocks and power
 ----------------

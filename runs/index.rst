@@ -167,3 +167,36 @@ SRAM's typical-only Liberty is an estimate.
      - 0
      - 5,027
      - 012-top-first-signoff
+   * - 013
+     - 13e2269
+     - ``cng_top``
+     - trials: global route on run 009's partition views (repeaters, full-flag copies, new grid)
+     - +28.1 (global route)
+     - 0.0
+     - +4.6 (global route)
+     - 0
+     - not routed
+     -
+     - 013-closure-trials
+   * - 013
+     - 13e2269
+     - ``cng_port``
+     - trials: ECO round on run 009's routed partition; kit update's ECO on run 009's final partition
+     - +16.8 (ECO, OpenROAD on the kit's extraction)
+     - 0.0
+     -
+     - as run 009
+     - 0 (both ECO routes)
+     -
+     - 013-closure-trials
+   * - 014
+     - 379b96d
+     - ``cng_port``
+     - rebuilt by make to GDS with its ECO round, sign-off in full
+     - +28.9 (sign-off)
+     - 0.0
+     - +0.8 (sign-off)
+     - 0
+     - 0
+     - 4,872
+     - 014-closure-rebuild

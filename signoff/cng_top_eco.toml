@@ -16,8 +16,7 @@ gds = "build/cng_top_eco/final.gds"
 [frozen]
 start = "build/cng_top/final.odb"
 keep = ["ports", "logic", "outline", "pins", "pin_order", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap carry only their rails and are placed again after the ECO's routing, in the gaps that the new buffers leave; every other cell of the signed database, the macros included, keeps its place, since sizing keeps each cell's footprint"
+reason = "every cell of the signed database, the macros included, keeps its place: sizing keeps each cell's footprint, and a resized cell that no longer fits takes its old size back; fill is placed again after routing"
 
 # timing at the kit update's extraction rules, M2 to M6 at 108% capacitance
 [[corner]]
