@@ -7,8 +7,10 @@ the case that fails, and the plan was changed as given. A second reading of
 the plan against the requirements gave findings S1 and S2, and a review of
 the closure changes (the top's power grid, the port budgets with the
 planned repeaters, and the merge's full-flag copies), which read only the
-requirements and the changed plan, gave C1 to C7. Bench runs are named by
-their ``+test`` argument.
+requirements and the changed plan, gave C1 to C7. A review of the
+partition's designed clock tree, on the same terms, gave K1 to K7; its
+delays are the reviewer's own estimates from the Liberty files with lumped
+wires. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,62 @@ their ``+test`` argument.
      - The plan's merge paragraph says so. About 210 of the 443 ps left
        are needed.
      - top setup at SS on ``fb_ready`` (run 014)
+   * - K1
+     - A branch buffer drives four SRAM clock pins (100 fF), about ten
+       gates and some 280 um of net, about 170 fF: an estimated 156 ps of
+       slew at SS and 110 ps at TT at the driver.
+     - high
+     - None in the tree yet. Sign-off measured the worst clock-pin slew at
+       46.7 ps at TT (limit 60 ps) on run 014's routed partition, since
+       the tree builder's buffers below the branch carry most loads; the
+       slew at the branch pins themselves is not reported apart.
+     - sign-off's clock-pin slew at TT (run 014, passes); open for the
+       branch nets
+   * - K2
+     - The SRAMs clocked about 75 ps ahead of their registers take that
+       time from every path into an SRAM input (read address, write data
+       and mask), about 100 ps on the queue-state write (estimate).
+     - medium
+     - None yet. The partition meets setup at SS by 28.9 ps in sign-off,
+       SRAM paths included (an estimate, typical-only SRAM model).
+     - sign-off's setup at SS (run 014); open as a margin
+   * - K3
+     - Group means within about 26 ps of the partition's mean let two
+       adjacent stages' gates stand 52 ps apart: about -1 ps of hold at FF
+       on a bit carried from stage to stage without logic, before repair.
+     - medium
+     - Hold repair covers it (1,615 hold cells in run 014, 2,972 in run
+       009); balancing adjacent stages against each other is open.
+     - sign-off's hold at FF (run 014, +0.8 ps)
+   * - K4
+     - "Within 24.0 ps of the mean" allows a spread of 48.0 ps, over
+       47.1 ps, and no corner was named.
+     - medium
+     - The limit is sign-off's port-register skew: each port register's
+       distance from their mean at SS, 47.1 ps at most. The plan now names
+       the figure as sign-off's, at SS.
+     - sign-off's clocks check (run 014, 24.0 ps)
+   * - K5
+     - A BUFx2 balancing stage reaches 60 ps of slew at about 9 fF at SS,
+       and its delay halves at FF while the wire's does not, so balanced
+       groups drift about 40 ps apart at FF.
+     - medium
+     - None yet: balancing is done at SS alone.
+     - sign-off's hold at FF (run 014); open
+   * - K6
+     - Scan shift hops across groups and halves fail hold at FF by an
+       estimated 1 to 9 ps before repair, and the partition's own
+       ``ring_clk`` tree is not described.
+     - medium
+     - The flow repairs hold in shift mode with the scan enable free
+       (timing_repair_constraints), and ``ring_clk`` registers keep chain
+       3 of their own. Stitching chains in tree order is open.
+     - sign-off's hold in ``shift`` at FF (run 014, +0.8 ps)
+   * - K7
+     - The hub is balanced to the partition's mean at SS only; at FF it
+       stands 15 to 20 ps early (estimate), which leaves partitions 3 and
+       4 little hold margin on hub-to-partition inputs.
+     - low
+     - Face-edge inputs arrive no earlier than 15 ps (C6). The top's
+       hold at FF on the partitions' views and flat timing judge it.
+     - top sign-off and flat timing (run 014)

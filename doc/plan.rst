@@ -624,7 +624,22 @@ Clocks and power
 ----------------
 
 Each partition's clock pins are at the centre of its face edge, and its own
-tree is built from there. The top's ``core_clk`` tree runs from the west
+tree is built from there. A root buffer (BUFx24) at the pin drives a trunk
+to two branch buffers (BUFx16f) at mid-height in the middle of each half,
+clear of the SRAMs' halos, and every register and clock gate joins the
+branch of its half. The 21 clock gates with more than 49 registers (the
+pipeline stages', the profile banks' and the feedback's) hang directly on
+their branch, and the tree builder fills in the rest below the branches.
+Gates and free registers whose mean arrival comes early get BUFx2 stages
+ahead of their clock input, so every group's mean lies within about 26 ps
+of the partition's. The SRAMs take their clock from their half's branch,
+about 75 ps ahead of their registers, which covers the SRAM's hold on its
+inputs. The mean register arrival is 267 ps at SS and no port register
+lies further than 24.0 ps from the port registers' mean at SS, sign-off's
+port-register skew, whose limit is 47.1 ps (run 014), against 353 ps and
+54.9 ps with the builder's own tree (run 012). The top's tree balances the hub to that
+mean, so a shorter partition tree also shortens the top's and the on-chip
+variation charged on it. The top's ``core_clk`` tree runs from the west
 edge to the centre of the hub, then as a balanced one-dimensional H-tree on
 M7 with nodes in the hub, in the channels between pairs and in the pair
 channels, so every partition clock pin is at the same depth and wire length.
