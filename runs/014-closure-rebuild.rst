@@ -61,3 +61,103 @@ figures.
 The partition's hold at FF is thin (+0.8 ps): the ECO round repaired hold
 to 6 ps on the flow's own extraction, which reads some paths about 5 ps
 better than sign-off's.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Notes
+   * - placement
+     - +93.4 ps
+     -
+     - 2,355 planned repeaters on 1,149 chains
+   * - clock tree
+     - +66.6 ps
+     - +24.1 ps
+     - 8,551 hold buffers, 7,766 of them moved next to their loads
+   * - global route
+     - -8.8 ps (TNS -27.4 ps)
+     - -5.8 ps
+     - 263 more hold buffers; overflow 511 (M6 430, max 5 in a cell)
+   * - detailed route, 44 iterations
+     -
+     -
+     - 12,768 violations after iteration 0, 83 after 3, 16 at the end,
+       all on 7 repeater nets that short to partitions 2 and 3 or to a
+       supply strap between x = 200 and 235 um at the channel of
+       partitions 2 and 3
+   * - ECO round
+     - +21.3 ps (OpenROAD, own extraction)
+     -
+     - 30 cells added (7 hold buffers), 93 nets routed again
+
+The setup miss at global route was reported from the merge's
+``out_full_q`` to FIFO 7's read slots, through placement buffers of fanout
+13 to 21 (-8.8 ps). A trace of the database's connections from that read
+slot back to the registers finds only FIFO 7's own full-flag copy, not
+``out_full_q``, so the report and the netlist disagree on this path; it was
+not settled before the ECO round, which read +21.3 ps on extracted wires.
+
+The hold margin of 25 ps, raised from 10 ps to cover run 012's gap
+between the flow and sign-off on the feedback inputs, applied to every
+path of the hub: 8,551 hold buffers went in at the clock tree stage, most
+on the FIFOs' entry registers, which take ``push_data`` with no logic
+between. The margin belongs on the partition-to-hub paths alone.
+
+The router's last violations lie where the planned repeaters crowd the
+channel of partitions 2 and 3 at x = 200 to 235 um, below the feedback
+pins: the chains of partitions 0 and 1 pass there beside the repeaters of
+partitions 2 and 3 themselves, and the global route's overflow (511) lay
+in the same place. Repeaters spread along the channel, or fewer of them
+at the pair channels, are the fix for the next build.
+
+Kit update's ECO at the partition
+---------------------------------
+
+``make cng_port-eco-final`` ran ``flow/kit_eco.tcl`` on run 014's signed
+partition: 11 instances of ``BUFx2_ASAP7_75t_SL`` swapped in place for
+``BUFx2_ASAP7_75t_L``, two resized cells that no longer fitted kept their
+size, 54 cells added, 332 nets routed again with 0 violations and 1 of
+32,336 kept wires changed by the router. ``signoff run
+signoff/cng_port_eco.toml`` gave SIGNOFF PASS (30 checks; the first run had
+found the GDS missing, since only the views had been built, and the second
+ran after ``make cng_port-eco-final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed partition
+     - After the kit update
+   * - Setup at SS
+     - +28.9 ps
+     - +11.7 ps
+   * - Hold at FF
+     - +0.8 ps
+     - +5.3 ps
+   * - Port-register skew at SS
+     - 24.0 ps
+     - 25.7 ps
+   * - Clock-pin slew at TT
+     - 46.7 ps
+     - 49.6 ps
+   * - Wire capacitance
+     - 36.91 pF
+     - 39.89 pF (+8.1%)
+   * - Static drop
+     - 0.187%
+     - 0.195%
+   * - Cells added, resized, moved, removed (frozen check)
+     -
+     - 54, 11, 0, 0; 294 nets rerouted
+   * - Banned instances
+     - 11
+     - 0 (``make banned-check``)
+   * - Latency, bench
+     - 12 cycles
+     - 12 cycles

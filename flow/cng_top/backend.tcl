@@ -30,14 +30,17 @@ proc global_route {args} {
 # there (2 M2 spacing, 10 M6) and then stayed between 12 and 25, and
 # iteration 51 ran on one thread for over 20 minutes (run 011); the ECO stage
 # routes the nets at the last violations again. A report of the violations
-# every 8 iterations shows where they stand.
+# every 8 iterations shows where they stand. The ECO's routing reached its
+# floor of 16 violations by iteration 4 and kept it (run 014), so it ends
+# after iteration 12.
 rename detailed_route detailed_route_unbounded
 proc detailed_route {args} {
   set index [lsearch -exact $args -droute_end_iter]
   if {$index >= 0} {
     set args [lreplace $args $index [expr {$index + 1}]]
   }
-  detailed_route_unbounded {*}$args -droute_end_iter 44 -drc_report_iter_step 8
+  set iterations [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "eco" ? 12 : 44}]
+  detailed_route_unbounded {*}$args -droute_end_iter $iterations -drc_report_iter_step 8
 }
 
 # Hold cells at the hub FIFO inputs stood at the partitions' end of the
