@@ -330,32 +330,45 @@ Sign-off status
    :header-rows: 1
 
    * - Figure
-     - ``cng_port`` (run 009, run again in 012)
-     - ``cng_top`` (run 012)
+     - ``cng_port``
+     - ``cng_port_eco``
+     - ``cng_top``
      - Limit
    * - setup at SS
-     - +16.3 ps
-     - -66.7 ps
+     - +28.9 ps
+     - +11.7 ps
+     - -108.9 ps
      - 0
    * - hold at FF
-     - +5.2 ps
-     - -11.9 ps
+     - +0.8 ps
+     - +5.3 ps
+     - +18.0 ps
      - 0
    * - port-register skew at SS
-     - 54.9 ps
-     - 13.2 ps
+     - 24.0 ps
+     - 25.7 ps
+     - passes
      - 47.1 ps
+   * - static drop
+     - 0.187%
+     - 0.195%
+     - 1.69% (VDD), 1.60% (VSS)
+     - 0.5%, 2.0%
    * - latency, every port
+     - 12 cycles
      - 12 cycles
      - 12 cycles
      - at most 16, equal
    * - verdict
-     - SIGNOFF OPEN (port-register skew)
-     - SIGNOFF OPEN (setup, hold, slew, IR drop, routing, DRC, LVS)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (setup and slew on one net of the ToD; routing, LVS and
+       DRC at seven crowded repeater nets)
      -
 
-The top's figures are of run 011's detailed route ahead of the ECO stage,
-which has not been routed to the end.
+All figures are of run 014. The kit update's ECO of the top was not
+finished, so the top's views after the kit update are not yet available;
+the partition's are (``build/cng_port_eco/views/``).
 
 Rebuilding
 ----------
@@ -387,4 +400,4 @@ name files need absolute paths, and ``THREADS=N`` sets the thread count.
    * - ``make bumps``
      - the bump sites for sign-off's drop analysis, from the top's grid
 
-``make signoff`` takes most of a working day on 12 threads.
+``make signoff`` takes about seven hours on 12 threads (run 014, where the top's kit update ECO did not finish).

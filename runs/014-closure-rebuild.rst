@@ -161,3 +161,69 @@ ran after ``make cng_port-eco-final``).
    * - Latency, bench
      - 12 cycles
      - 12 cycles
+
+The ECO round's routing stopped after iteration 44 at first, still at the
+16 violations that it had reached by iteration 4; it was stopped and run
+again with its own limit of 12 iterations (commit ade65c4), which gave the
+same 16, with 31 of 36,767 kept wires changed by the router.
+
+Top sign-off
+------------
+
+``signoff run signoff/cng_top.toml --record`` (``-j 10``) on the top's
+final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 014
+     - Run 012
+   * - slack
+     - setup -108.9 ps at SS (25 endpoints, TNS -1.731 ns, the ToD's load
+       path); hold +18.0 ps at FF
+     - setup -66.7 ps (hub merge), hold -11.9 ps
+   * - electrical
+     - 60 pins over 0.32 ns at SS, 0.413 ns worst
+     - 90 pins, 0.529 ns worst
+   * - ir
+     - passes: 1.69% on VDD (11.8 mV), 1.60% on VSS (11.2 mV)
+     - 6.95% and 7.04%
+   * - clocks
+     - passes
+     - passes
+   * - power, gatesim, bench, coverage, mutants, equivalence, crossings,
+       grid, macros, placement, constraints
+     - pass
+     - pass
+
+The setup and slew misses are one net: the ECO round's slew repair put
+``load_slew13094`` (BUFx16f) on 56 loads of the ToD's ``load_q`` and timed
+it on estimated wires, where OpenROAD read +21.3 ps; routed, its 64.9 fF
+reach far loads with 0.41 ns of slew, and the ToD's upper adder misses by
+108.9 ps. The stage does not time its own new nets after routing them. A
+second round (extraction, repair, routing of the changed nets) is the fix.
+
+Own checks
+----------
+
+``make signoff-checks`` on run 014's sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fails: func setup -108.9 ps at SS (the same ToD path) and hold
+       -2.0 ps at FF from the merge's output entries to ``fb_desc[28]``;
+       shift passes (setup +3950.8 ps at SS, hold +7.7 ps at FF). Run 012
+       read -198.7 and -11.7 ps
+   * - SLVT share
+     - passes: partition 1.0%, top 0.5%, whole block 0.9%
+   * - partition utilization
+     - passes: 53.7% at placement, 59.6% final
+   * - latency
+     - passes: 12 cycles on every port in 18 workload runs
+   * - scan flush
+     - passes at both levels

@@ -200,3 +200,25 @@ SRAM's typical-only Liberty is an estimate.
      - 0
      - 4,872
      - 014-closure-rebuild
+   * - 014
+     - 379b96d, ade65c4
+     - ``cng_port``
+     - kit update's ECO on run 014's signed partition, sign-off in full
+     - +11.7 (sign-off)
+     - 0.0
+     - +5.3 (sign-off)
+     - as above
+     - 0
+     - 4,878
+     - 014-closure-rebuild
+   * - 014
+     - 379b96d, ade65c4
+     - ``cng_top``
+     - rebuilt by make to GDS with its ECO round (routing limit of ade65c4), sign-off in full: FAIL (setup, slew; routing, LVS, DRC pending)
+     - -108.9 (sign-off)
+     - -1,731
+     - +18.0 (sign-off)
+     - 511 (global route)
+     - 16 (router, after the ECO round)
+     -
+     - 014-closure-rebuild

@@ -14,6 +14,22 @@ cng_port,setup_slack_ns,0.028907
 cng_port,synth_cells,29825
 cng_port,timed_endpoints,24946
 cng_port,wire_length_um,209176
+cng_port_eco,bench_latency_cycles,12
+cng_port_eco,bench_port_gbps,807.7
+cng_port_eco,cell_area_um2,4877.59
+cng_port_eco,core_area_um2,9673.36
+cng_port_eco,die_area_um2,10265.1
+cng_port_eco,eco_cells_changed,65
+cng_port_eco,excepted_endpoints,5694
+cng_port_eco,exceptions,7
+cng_port_eco,hold_slack_ns,0.005348
+cng_port_eco,max_delays_ns,10.9412
+cng_port_eco,period_ns,0.941176
+cng_port_eco,power_mw,22.4624
+cng_port_eco,setup_slack_ns,0.011663
+cng_port_eco,synth_cells,29825
+cng_port_eco,timed_endpoints,24946
+cng_port_eco,wire_length_um,209269
 cng_top,bench_latency_cycles,12
 cng_top,bench_port_gbps,807.7
 cng_top,cell_area_um2,4833.55

@@ -9,73 +9,80 @@ packets against a random draw and sends paced 96-bit feedback descriptors.
 The top `cng_top` holds the eight partitions, the time-of-day counter, the
 register ring controller and the round-robin merge of the feedback streams.
 
-![cng_port after routing: the three SRAMs stand at the north edge, descriptors flow west to east](doc/images/cng_port_final.png)
+![cng_top after routing: eight partitions stacked north to south with the hub between partitions 3 and 4; top wires cross the partitions on M7](doc/images/cng_top_final.png)
 
-The routed partition of run 014, drawn by `scripts/picture.tcl`
+The top of run 014 after its ECO round, drawn by `scripts/picture.tcl`
 (`make pictures` draws both levels from their final databases).
 
 ## Targets
 
-Figures come from `signoff run` on the routed layouts at SS (0.63 V,
-100 C) for setup and FF for hold, with 5% OCV, the specification's
-uncertainty and extracted parasitics, unless the row says otherwise. Every
-figure that rests on the SRAM's typical-only Liberty (SRAM paths, power)
-is an estimate. Runs are listed in `runs/`. The top is being built again
-in run 014; its figures below are still those of run 012, on the layout
-of run 011, until that run's sign-off.
+Figures come from `signoff run` on the routed layouts of run 014 (both
+levels built by `make` from commit 379b96d, the top's ECO round routed with
+the iteration limit of commit ade65c4) at SS (0.63 V, 100 C) for setup and
+FF for hold, with 5% OCV, the specification's uncertainty and extracted
+parasitics. Every figure that rests on the SRAM's typical-only Liberty
+(SRAM paths, power, drop) is an estimate. Runs are listed in `runs/`.
 
-| Target | Required | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Core clock, partition | 1.0625 GHz, setup met at SS | WNS +28.9 ps | 014, 379b96d |
-| Core clock, top | 1.0625 GHz, setup met at SS | not met: -66.7 ps at SS (15 endpoints in the hub's merge), on run 011's layout | 012, 438611f |
-| Hold | met at every corner | partition +0.8 ps at FF; top not met: -11.9 ps at FF (7 endpoints) on run 011's layout | 014, 379b96d; 012, 438611f |
-| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port | bench `workload`, 014 |
-| Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | bench `workload`, 014 |
-| SLVT share | at most 25% of cells | see the own checks below | 012 |
-| Partition utilization | 54% | 53.7% at placement (the sizing figure), 59.6% final | 014, 379b96d |
-| Outline | about 1.8 times as tall as wide | 239.9 x 432.0 um, 1.80 | 008, 26a53cf |
-| Plain top channels | at most 12 um | 4.8 um between partitions, 3.9 and 4.2 um at the sides | 010, b1393c4 |
-| Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | 001, 014 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (22.4 mW, an estimate); top 1.70% on run 011's layout with the new grid and bump array (sign-off's drop check alone) | 014; 013, d6a9a99 |
-| Clock-pin slew at TT | 60 ps (sign-off, ASAP7) | partition 46.7 ps; top 53.5 ps | 014, 379b96d; 012 |
-| Port-register skew at SS | 47.1 ps | partition 24.0 ps (designed tree, 267 ps mean insertion); top 13.2 ps | 014, 379b96d; 012 |
-| DRC, LVS | clean | partition clean (LVS by trace of metal to pins, as the kit has no LVS deck); top: see run 012 | 014, 379b96d; 012 |
-| Kit update ECO | signed off, no banned cell | partition built (8 banned buffers swapped, 0 left), sign-off pending; top pending | 014 |
+| Target | Required | Before the kit update | After the kit update | Run |
+| --- | --- | --- | --- | --- |
+| Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014 |
+| Core clock, top | 1.0625 GHz, setup met at SS | not met: -108.9 ps, 25 endpoints of the ToD's load path through one slew buffer that the ECO round added | built, not signed off | 014 |
+| Hold | met at every corner | partition +0.8 ps, top +18.0 ps at FF | partition +5.3 ps | 014 |
+| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles (partition bench) | 014 |
+| Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 014 |
+| Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
+| Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014 |
+| Plain top channels | at most 12 um | 4.8 um between partitions, 3.9 and 4.2 um at the sides | unchanged | 014 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.187%, top 1.69% on VDD and 1.60% on VSS | partition 0.195% | 014 |
+| Clock-pin slew at TT | 60 ps | partition 46.7 ps; top passes | partition 49.6 ps | 014 |
+| Port-register skew at SS | 47.1 ps | partition 24.0 ps; top passes | partition 25.7 ps | 014 |
+| Slew at SS | 0.32 ns (Liberty) | partition met; top 60 pins over (0.413 ns worst), the same buffer's net | | 014 |
+| DRC, LVS | clean | partition clean; top: see Status | partition clean | 014 |
+| Banned cells of the kit update | none | 11 at the partition, 1 at the top | 0 at the partition; the top's ECO round swapped its one, and its database was not finished | 014 |
+| Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
 ## Status
 
-Not signed off as a whole. The partition of run 014, built by `make` from
-commit 379b96d, gives SIGNOFF PASS in a full `signoff run` in both modes
-(`runs/014-closure-rebuild.rst`).
-The top is being rebuilt in the same run with the closure changes: the
-merge's full-flag copies, planned repeaters in every channel that a
-partition-to-hub net crosses, a hold repair that keeps hold cells beside
-their loads, the power grid of M8 and M9 straps at 5.2 um with an M7 pair
-on each partition's centre line, and six columns of bumps. Its ECO stage
-now keeps every unchanged cell and wire and routes again only the nets
-whose cells changed (on the partition: 438 nets, 9 of 32,175 kept wires
-touched by the router).
+Not signed off as a whole.
 
-Open items stand in `signoff/pending` with their best figures:
+- `cng_port`: SIGNOFF PASS (run 014), in both modes.
+- `cng_port_eco`, the partition after the kit update: SIGNOFF PASS
+  (run 014), with no banned instance, no start cell moved and the
+  latency of 12 cycles confirmed by the bench and gate-level runs.
+- `cng_top`: SIGNOFF FAIL (run 014) on setup and slew, with routing, LVS
+  and DRC open under their pending rows. The setup and slew misses come
+  from one net that the ECO round's slew repair made (`load_slew13094`, 56
+  loads, 64.9 fF): the round timed it on estimated wires, and it was not
+  timed again after its routing. A second ECO round on the routed result
+  is the fix; it was not run.
+- `cng_top_eco`: the kit update's ECO of the top was built from run 014's
+  top and was not signed off.
 
-- the top's setup, hold, slew, routing, LVS, DRC and drop, all of run
-  012's layout, until run 014's top is signed off;
-- flat timing across the hierarchy (run 012's figures);
-- the kit update's ECO at both levels, which is built at the partition
-  and not yet signed off.
+Each miss stands in `signoff/pending` with its best figure and cause.
 
-The project's own checks run in `make signoff`, after the sign-off runs,
-and again on the ECO levels with the banned-cell count:
+The closure changes since run 012: the partition's designed clock tree
+(`flow/cng_port/clock.tcl`), a driver for every partition output, the
+partition's face-edge and ring inputs no earlier than 15 ps, the merge's
+full-flag copies, planned repeaters in the channels
+(`flow/cng_top/repeaters.tcl`), hold cells beside their loads, the top's
+power grid of 1.6 um M8 and M9 straps at 5.2 um with an M7 pair on each
+partition's centre line and six columns of bumps, and an ECO stage at both
+levels that keeps every unchanged cell and wire (`flow/eco.tcl`). The kit
+update is applied by `scripts/kit_update.py` at build time and taken as an
+ECO by `flow/kit_eco.tcl`.
 
-| Check | Script | Result | Run |
-| --- | --- | --- | --- |
-| scan shift through every chain | `scripts/scan_flush.py` | passes: partition 4 chains (1910, 1910, 1908, 116 flops), top 4 chains through the hub and partitions 7 to 0 (17903, 17903, 17887, 1274 flops) | 012 |
-| four-state reset run (Icarus) | `scripts/four_state.py` | passes: no unknown control output after the minimum resets | 012 |
-| flat timing across the hierarchy | `scripts/flat_timing.tcl` | fails: setup -198.7 ps at SS from the hub's `tod_ns[27]_reg` to partition 7, hold -11.7 ps at FF (func) | 012 |
-| SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.3%, top 0.6%, whole block 1.3% | 012 |
-| partition utilization | `scripts/utilization.tcl` | passes: 53.7% at placement against 54% +-3 points; 59.6% final, with its growth by cause | 014 |
-| fixed latency on every run | `scripts/latency.tcl` | passes: 12 cycles on every port in 18 workload runs of both levels | 012 |
-| banned cells of the kit update | `scripts/banned_cells.tcl` | runs on the ECO levels | |
+The project's own checks run in `make signoff` after the sign-off runs,
+and again on the ECO levels with the banned-cell count (`ECO=1`). Run 014:
+
+| Check | Script | Result |
+| --- | --- | --- |
+| scan shift through every chain | `scripts/scan_flush.py` | passes: partition 4 chains (1910, 1910, 1908, 116 flops), top 4 chains through the hub and partitions 7 to 0 |
+| four-state reset run (Icarus) | `scripts/four_state.py` | passes |
+| flat timing across the hierarchy | `scripts/flat_timing.tcl` | fails: func setup -108.9 ps at SS (the ToD path above), hold -2.0 ps at FF to `fb_desc[28]`; shift passes |
+| SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.0%, top 0.5%, whole block 0.9% |
+| partition utilization | `scripts/utilization.tcl` | passes: 53.7% at placement against 54% +-3 points; 59.6% final, with its growth by cause |
+| fixed latency on every run | `scripts/latency.tcl` | passes: 12 cycles on every port in 18 workload runs of both levels |
+| banned cells of the kit update | `scripts/banned_cells.tcl` | passes at the partition's ECO database (0 of 43 banned cells); not run at the top's, which was not finished |
 
 The four-state run starts every register and SRAM row at X, except the
 SRAM clear's row counter, which has no reset by design and is given a
@@ -87,7 +94,6 @@ The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their covering runs are in
 `doc/design_review.rst`, and the integration notes are in
 `doc/integration.rst`.
-
 ## Layout of the repository
 
 | folder | contents |
