@@ -171,7 +171,8 @@ Top sign-off
 ------------
 
 ``signoff run signoff/cng_top.toml --record`` (``-j 10``) on the top's
-final database:
+final database gave SIGNOFF FAIL: 24 checks passed, slack and electrical
+failed, routing, DRC and LVS were open under their pending rows.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +193,20 @@ final database:
    * - clocks
      - passes
      - passes
+   * - routing (open)
+     - 2 M3 spacing, 18 M6 and 5 V6 shorts, all on 7 repeater nets at the
+       channel of partitions 2 and 3
+     - 12 router violations
+   * - LVS (open)
+     - 1 short: VSS to three of those repeater nets
+     - 137 shorts
+   * - DRC (open)
+     - 1 M6.AUX.3 at the same place; 20 V7.AUX.1 ('V7 must be inside M7
+       and M8') from (130.69, 4.67) um, at the south end of the new grid's
+       M7 to M8 vias, not yet read; the deck ran on 212 of 1,056 windows, a
+       fifth of the die's 10 um windows, as it does on any die of more than
+       36
+     - 2 M6.AUX.3
    * - power, gatesim, bench, coverage, mutants, equivalence, crossings,
        grid, macros, placement, constraints
      - pass

@@ -37,7 +37,7 @@ parasitics. Every figure that rests on the SRAM's typical-only Liberty
 | Clock-pin slew at TT | 60 ps | partition 46.7 ps; top passes | partition 49.6 ps | 014 |
 | Port-register skew at SS | 47.1 ps | partition 24.0 ps; top passes | partition 25.7 ps | 014 |
 | Slew at SS | 0.32 ns (Liberty) | partition met; top 60 pins over (0.413 ns worst), the same buffer's net | | 014 |
-| DRC, LVS | clean | partition clean; top: see Status | partition clean | 014 |
+| DRC, LVS | clean | partition clean; top: 1 LVS short and 1 M6 marker at 7 crowded repeater nets, 20 V7.AUX.1 markers at the south end of the new grid | partition clean | 014 |
 | Banned cells of the kit update | none | 11 at the partition, 1 at the top | 0 at the partition; the top's ECO round swapped its one, and its database was not finished | 014 |
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
@@ -50,7 +50,8 @@ Not signed off as a whole.
   (run 014), with no banned instance, no start cell moved and the
   latency of 12 cycles confirmed by the bench and gate-level runs.
 - `cng_top`: SIGNOFF FAIL (run 014) on setup and slew, with routing, LVS
-  and DRC open under their pending rows. The setup and slew misses come
+  and DRC open under their pending rows; 24 checks pass, among them the
+  drop (1.69%), clocks, hold, equivalence and every function check. The setup and slew misses come
   from one net that the ECO round's slew repair made (`load_slew13094`, 56
   loads, 64.9 fF): the round timed it on estimated wires, and it was not
   timed again after its routing. A second ECO round on the routed result
