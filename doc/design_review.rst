@@ -9,8 +9,8 @@ the closure changes (the top's power grid, the port budgets with the
 planned repeaters, and the merge's full-flag copies), which read only the
 requirements and the changed plan, gave C1 to C7. A review of the
 partition's designed clock tree, on the same terms, gave K1 to K7; its
-delays are the reviewer's own estimates from the Liberty files with lumped
-wires. Bench runs are named by their ``+test`` argument.
+delays are estimates from the Liberty files with lumped wires, not
+measured figures. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
