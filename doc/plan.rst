@@ -491,17 +491,20 @@ to its pin. With the 28 ps of setup uncertainty, the partition keeps
 buffer, the wire to the register and the register's setup.
 
 A face edge lies at most three partition heights and three channels from
-the hub band (3 x 44.28 + 3 x 4.78 = 147.2 um, for the pair channels of
-partitions 0 and 1 and of 6 and 7). The top crosses the partitions on M7
-and puts a repeater (BUFx4f) in every channel that a net crosses, and one
-beside a partition's output pin whenever a load lies beyond that pin's
-channel, so no wire between two cells runs longer than one partition pitch
-of 49.06 um plus its travel along the channel. At the platform's M7 figures (12.5 ohm
-and 0.147 fF per um), such a segment is 0.61 kohm and 7.2 fF, about 2 ps of
-wire and 30 to 40 ps of repeater delay at SS, with a slew well under the
-limit. A chain ends at the hub band, whose cells the placer puts next to
-the channel that the net arrives by, so the longest path, feedback from
-partitions 0 and 1, has three repeaters. The cycle is shared as follows
+the hub band (3 x 44.28 + 3.00 + 6.30 + 3.50 = 145.6 um, for the pair
+channels of partitions 0 and 1 and of 6 and 7). The top crosses the
+partitions on M7 and puts a repeater (BUFx4f) in every pair channel that a
+net crosses, and one beside a partition's output pin whenever a load lies
+beyond that pin's channel. The channels between pairs hold no pins and take
+no repeater, since one repeater there for every passing bus crowded them
+(run 015). No wire between two cells then runs longer than two partition
+pitches (98.1 um) plus its travel along the channel. At the platform's M7
+figures (12.5 ohm and 0.147 fF per um), such a segment is 1.23 kohm and
+14.4 fF, about 9 ps of wire and 30 to 40 ps of repeater delay at SS, with
+a slew well under the limit. A chain ends at the hub band, whose cells the
+placer puts next to the channel that the net arrives by, so the longest
+path, feedback from partitions 0 and 1, has two repeaters (three up to run
+014). The cycle is shared as follows
 on that path, from the figures of run 012's flat timing.
 
 .. list-table::
@@ -542,7 +545,7 @@ stacked from north to south and span the width between two side channels of
 width between partitions 3 and 4. Partitions 0, 2, 4 and 6 stand at R0 with
 their face edge south, and 1, 3, 5 and 7 are mirrored about the x axis, so
 each pair shares the channel between its face edges. The channels between
-pairs hold repeaters and the middle nodes of the clock tree. Descriptors
+pairs hold the middle nodes of the clock tree. Descriptors
 enter on the west edge beside their partition, annotated descriptors and
 feedback leave on the east edge, and the ring and scan ports are on the north
 edge.
@@ -613,12 +616,37 @@ The hub is sized from its flops (about 8,100 before scan, 3,450 um2 of
 cells) at about 50% in a band of 30 um across the width. The top's own
 cells, the hub and the buffers in the channels, take 4,137 um2 at placement
 (run 010) and 4,834 um2 in the final database (run 012). The die height is
-then eight partitions, the hub and ten equal channels (one at each end and
-one between neighbours), so a die of 239.9 x 432.0 um has channels of
-4.8 um, under the 12 um limit. The rows and taps of the channels keep
-0.54 um from the partitions, so each channel has 15 rows for the repeaters
-and clock nodes. The top routes on M1 to M7 and crosses the partitions on
-M7 only.
+then eight partitions, the hub and ten channels, under the 12 um limit,
+in a die of 239.9 x 432.0 um. Each pair of partitions faces one channel,
+which holds the pins of both and the repeaters of every bus that passes
+it, so the channels are not equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Height
+     - Holds
+   * - die edge (2)
+     - 4.78 um
+     - the scan ports' buffers and supply rails
+   * - pair channel (4)
+     - 6.30 um
+     - two partitions' face pins, port buffers, repeaters, clock leaves
+   * - between pairs (2)
+     - 3.00 um
+     - one clock node
+   * - beside the hub (2)
+     - 3.50 um
+     - hub cells (inside the hub's fence)
+
+With ten equal channels of 4.78 um, global routing left 511 cells of
+overflow on M6 in the pair channel of partitions 2 and 3, and the router
+its last 16 violations there (run 014). An edge strip narrower than
+4.78 um crosses no M8 strap of one supply, and the grid generator stops
+there, so the edges keep their height. The rows and taps keep 0.54 um
+from the partitions, so a pair channel has 19 rows and a channel between
+pairs 7. The top routes on M1 to M7 and crosses the partitions on M7 only.
 
 Clocks and power
 ----------------
@@ -731,6 +759,11 @@ the rest to the top's routes over the partitions.
 A cut pitch of 0.078 um keeps V6 cuts 46 nm apart (the rule is 34 nm)
 and V7 cuts at their rule of 46 nm, and the V8 pitch of 0.114 um keeps the
 M8 to M9 vias within the V8 rules. The width limit of 2.0 um is M8's.
+Where a partition's M7 strap ends a few nanometres inside an M8 strap,
+the grid generator still places a one-row V7 array whose cuts stand
+outside M8 (20 markers of V7.AUX.1 at partition 7, run 014). Every supply
+via from M7 up must lie inside a strap of its net on both of its layers,
+and the floorplan removes the others (21 in run 015).
 
 Test
 ----

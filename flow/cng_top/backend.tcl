@@ -5,8 +5,19 @@ set port_buffer BUFx2_ASAP7_75t_L
 set macro_clock_pins {}
 # Sign-off read hold 11.9 ps short at FF on the partitions' feedback outputs
 # into the hub FIFOs, where the flow's last estimate had read them met at a
-# margin of 10 ps (run 012), so the margin grows by more than that gap.
-set hold_margin 25
+# margin of 10 ps (run 012). A margin of 25 ps for every path put 8,551
+# hold buffers on the hub's own register-to-register paths (run 014), so
+# the hub keeps 10 ps, and hold repair reads the partitions' outputs early
+# instead: their clock-to-output at FF (about 140 ps) is derated to 0.85
+# in place of 0.95, some 14 ps more on the boundary paths alone.
+set hold_margin 10
+set boundary_hold_derate 0.85
+# Flat timing reads the feedback port against a partition register near the
+# mean of all registers, some 40 ps later at FF than the hub register that
+# the top's own reference pin stands on, and found hold 2.0 ps short on
+# fb_desc[28], where the top read +37.7 ps (run 014). Hold repair asks the
+# port for 35 ps more.
+set feedback_hold_extra 35
 
 # routing
 # Over the partitions only M7 is open, with no pins to reach, so the
@@ -49,6 +60,10 @@ proc detailed_route {args} {
 # hold is repaired once more for the delay that the move takes away.
 rename repair_hold repair_hold_cells
 proc repair_hold {} {
+  set partitions [get_lib_cells */cng_port]
+  set_timing_derate -early -cell_delay $::boundary_hold_derate $partitions
+  set feedback [get_ports {fb_valid fb_desc[*]}]
+  set_output_delay {*}$::core_side -min [expr {-$::feedback_hold_extra}] $feedback
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -71,4 +86,6 @@ proc repair_hold {} {
   }
   puts "hold: $moved hold cells moved next to their loads"
   repair_hold_cells
+  set_timing_derate -early -cell_delay 0.95 $partitions
+  set_output_delay {*}$::core_side -min 0 $feedback
 }

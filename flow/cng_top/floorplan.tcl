@@ -1,18 +1,22 @@
 # outline
-# The partitions span the die between the side channels. Ten equal channels,
-# one at each end and one between neighbours, take the height left over.
+# The partitions span the die between the side channels. Each pair of
+# partitions faces one channel, which holds the pins of both and the
+# repeaters of every bus that passes it, so the pair channels take the
+# height that the die edges and the channels between pairs can give up.
 set port_master [[ord::get_db] findMaster cng_port]
 set port_width [ord::dbu_to_microns [$port_master getWidth]]
 set port_height [ord::dbu_to_microns [$port_master getHeight]]
 set die_width [expr {ceil(($port_width + 2 * $side_channel) / $site_width) * $site_width}]
 set die_height [expr {ceil($aspect * $die_width / $row_height) * $row_height}]
-set gaps [expr {[llength $stack] + 1}]
-set channel [expr {($die_height - 8 * $port_height - $hub_height) / $gaps}]
-if {$channel > 12.0 || $channel < 2.0} {
-  error [format "channel of %.2f um between partitions" $channel]
+set pair_channel [expr {($die_height - 8 * $port_height - $hub_height
+  - 2 * ($edge_channel + $back_channel + $hub_channel)) / 4}]
+if {$pair_channel > 12.0 || $pair_channel < $back_channel} {
+  error [format "pair channel of %.2f um" $pair_channel]
 }
-puts [format "top: die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.2f um" \
-  $die_width $die_height $port_width $port_height $channel]
+set gaps [list $edge_channel $pair_channel $back_channel $pair_channel $hub_channel \
+  $hub_channel $pair_channel $back_channel $pair_channel $edge_channel]
+puts [format "top: die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.2f um between pairs, %.2f um in pairs" \
+  $die_width $die_height $port_width $port_height $back_channel $pair_channel]
 
 # The rows stop one row short of the die edge, so the rails at the edge keep
 # their vias.
@@ -39,9 +43,9 @@ set port_x [expr {double(round(($die_width - $port_width) / 2 * $dbu / $origin_s
 # south of the hub stood 24 nm off it, and two of their pins had no access
 # point, run 010).
 lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]] getGridPatternY 0] row_origin row_count row_step
-set y [expr {$die_height - $channel}]
+set y [expr {$die_height - [lindex $gaps 0]}]
 set bands {}
-foreach item $stack {
+foreach item $stack gap [lrange $gaps 1 end] {
   if {$item eq "hub"} {
     set y [expr {$y - $hub_height}]
     dict set bands hub [list $y [expr {$y + $hub_height}]]
@@ -53,7 +57,7 @@ foreach item $stack {
     [[ord::get_db_block] findInst $item] setPlacementStatus FIRM
     dict set bands $item [list $y [expr {$y + $port_height}]]
   }
-  set y [expr {$y - $channel}]
+  set y [expr {$y - $gap}]
 }
 
 # The rows reach to within two rows of the partitions: with the tap
@@ -71,8 +75,8 @@ lassign [dict get $bands hub] hub_bottom hub_top
 set block [ord::get_db_block]
 set region [odb::dbRegion_create $block hub]
 set dbu [$block getDbUnitsPerMicron]
-odb::dbBox_create $region 0 [expr {int(($hub_bottom - $channel) * $dbu)}] \
-  [expr {int($die_width * $dbu)}] [expr {int(($hub_top + $channel) * $dbu)}]
+odb::dbBox_create $region 0 [expr {int(($hub_bottom - $hub_channel) * $dbu)}] \
+  [expr {int($die_width * $dbu)}] [expr {int(($hub_top + $hub_channel) * $dbu)}]
 set group [odb::dbGroup_create $region hub]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {

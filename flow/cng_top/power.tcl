@@ -74,3 +74,62 @@ proc join_straps {layer_name} {
   puts "pdn: $count $layer_name columns joined"
 }
 join_straps M7
+
+# Where a partition's M7 strap ends a few nanometres inside an M8 strap,
+# pdngen still puts a one-row via array on the sliver, and its cuts stand
+# outside M8 (V7.AUX.1, 20 markers at the south end of partition 7, run
+# 014). Every supply via from M7 up must lie inside a strap of its net on
+# both of its layers, and the others go. Vias below M7 land on the
+# partitions' pins or on the stacks' own enclosures, and are not judged.
+proc remove_stray_vias {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set shapes {}
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend vias $box
+        } else {
+          dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box $vias {
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ni {M7 M8}} continue
+      set inside 1
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        set name [$layer getName]
+        if {![dict exists $shapes $name]} {
+          set inside 0
+          break
+        }
+        set found 0
+        foreach shape [dict get $shapes $name] {
+          lassign $shape x0 y0 x1 y1
+          if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          set inside 0
+          break
+        }
+      }
+      if {!$inside} {
+        puts [format "pdn: via %s of %s at (%.3f, %.3f) removed" [$via getName] $net_name \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "pdn: $removed supply vias outside their layers removed"
+}
+remove_stray_vias

@@ -3,9 +3,12 @@
 # three partitions, where no cell can stand. Placement repair left such nets
 # to buffers that legalization pushed far from the wire, and the feedback
 # buses reached the hub FIFOs with up to 0.529 ns of slew (run 012). Each
-# net gets a repeater in every channel that it crosses, so that no wire runs
-# longer than one partition pitch, the specification's maximum repeater
-# spacing. Repeaters are fixed in place.
+# net gets a repeater in every pair channel that it crosses, so that no wire
+# runs longer than two partition pitches, the specification's maximum
+# repeater spacing. The channels between pairs hold no pins and take no
+# repeater: with one there for every passing bus, the channel of partitions
+# 1 and 2 held most of the global route's overflow (run 015). Repeaters are
+# fixed in place.
 set repeater_cell BUFx4f_ASAP7_75t_L
 
 set block [ord::get_db_block]
@@ -22,6 +25,7 @@ foreach inst [$block getInsts] {
 set partitions [lmap entry [lsort -integer -decreasing -index 0 $partitions] {lindex $entry 1}]
 set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
 set stations {}
+set pair_stations {}
 foreach north [lrange $partitions 0 end-1] south [lrange $partitions 1 end] {
   set low [[$south getBBox] yMax]
   set high [[$north getBBox] yMin]
@@ -30,6 +34,7 @@ foreach north [lrange $partitions 0 end-1] south [lrange $partitions 1 end] {
     set high [$hub_box yMax]
   }
   lappend stations [list $low $high]
+  lappend pair_stations [expr {[$north getOrient] eq "R0" && [$south getOrient] eq "MX" || ($low < [$hub_box yMax] && $high > [$hub_box yMin])}]
 }
 
 # a pin's shape reaches into its partition, so a station takes the points
@@ -173,14 +178,20 @@ foreach net [$block getNets] {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set next ""
+    set carried {}
     for {set station [expr {$far - $direction}]} {($station - $first) * $direction >= 0} {incr station [expr {-$direction}]} {
-      set targets {}
+      set targets $carried
       if {$station != $origin && [dict exists $loads $station]} {
         lappend targets {*}[lmap pin [dict get $loads $station] {lindex $pin 0}]
       }
       if {$station == $far - $direction && [dict exists $loads $far]} {
         lappend targets {*}[lmap pin [dict get $loads $far] {lindex $pin 0}]
       }
+      if {![lindex $pair_stations $station] && $station != $first} {
+        set carried $targets
+        continue
+      }
+      set carried {}
       if {$next ne ""} {
         lappend targets [$next findITerm A]
       }

@@ -13,6 +13,15 @@ set stack {u_port0 u_port1 u_port2 u_port3 hub u_port4 u_port5 u_port6 u_port7}
 set aspect 1.8
 set side_channel 4.0
 set hub_height 30.0
+# Ten equal channels of 4.78 um left the pair channel of partitions 2 and 3
+# with 511 cells of global-route overflow on M6 and the router's last 16
+# violations (run 014), so the channels between pairs and beside the hub
+# give height to the pair channels. A channel between pairs holds one clock
+# node and no repeater. At the die edges, a strip narrower than
+# 4.78 um crossed no M8 strap of one net, and pdngen stopped (PDN-0179).
+set edge_channel 4.776
+set back_channel 3.0
+set hub_channel 3.5
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
