@@ -172,10 +172,10 @@ measured figures. Bench runs are named by their ``+test`` argument.
        the plan gave, and a repeater in every channel would put three on
        the longest path.
      - low
-     - Repeater delay corrected. A chain ends at the hub band; with the
-       repeater beside each partition output that was added later, the
-       longest path has three, and the budget table counts them.
-     - top setup at SS and flat timing (run 014)
+     - Repeater delay corrected. A chain ends at the hub band. Repeaters
+       stand only in the pair channels and the hub since run 015, so with
+       the repeater beside each partition output the longest path has two.
+     - top setup at SS and flat timing (run 015)
    * - C6
      - No minimum delay is budgeted at any boundary, so a partition signed
        off alone cannot see the hold requirement of the top's paths.

@@ -675,6 +675,38 @@ The hub's flops are balanced to the partitions' insertion delay.
 ``ring_clk`` follows the same route with its own buffers. Flops and the
 clock tree are LVT.
 
+Hold is repaired with these margins beyond the 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Margin
+     - Reason
+   * - inside the partition
+     - 8 ps
+     - flat timing reads hold inside a partition a few picoseconds worse
+       than the partition alone
+   * - inside the hub
+     - 10 ps
+     - the flow's estimate against sign-off's extraction
+   * - partition outputs into the hub
+     - 10 ps, with the partitions' clock-to-output derated to 0.85 in
+       place of 0.95 (about 14 ps more at FF)
+     - sign-off read the feedback into the hub FIFOs 11.9 ps short where
+       the flow had read 10 ps to spare (run 012)
+   * - hub to ``fb_valid`` and ``fb_desc``
+     - 10 ps and 35 ps more
+     - flat timing references these ports to a partition register some
+       40 ps later at FF than the hub register that the top's reference
+       pin stands on (``fb_desc[28]``: -2.0 ps flat, +37.7 ps at the top,
+       run 014)
+
+A single margin of 25 ps at the top put 8,551 hold buffers on the hub's
+own paths at the clock tree stage (run 014). With the margins above the
+top's final database holds 929 hold cells, 548 of them from the clock tree
+stage (run 015).
+
 The partition grid has M1 and M2 rails with M5 and M6 straps, and its supply
 pins are its M6 straps. The top has the same rails and straps in its
 channels and hub, M7 straps that land on the partitions' pins, and M8 and M9

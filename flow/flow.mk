@@ -101,7 +101,9 @@ $$($(1)_BUILD)/grt.odb: $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/grt.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/grt.tcl > $$($(1)_BUILD)/grt.log 2>&1 || { tail -20 $$($(1)_BUILD)/grt.log; exit 1; }
 
 # A block with an ECO script keeps the detailed router's database as
-# drouted.odb, and its ECO stage writes routed.odb from it.
+# drouted.odb, and its ECO stage writes routed.odb from it. The top's ECO
+# routing met DRT-1231 on a new pin in each of its first three attempts
+# (run 015), so the stage starts reroute.sh once more before it fails.
 $$($(1)_DROUTED): $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/route.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/route.tcl > $$($(1)_BUILD)/route.log 2>&1 || { tail -20 $$($(1)_BUILD)/route.log; exit 1; }
 	$$(if $$($(1)_ECO),mv $$($(1)_BUILD)/routed.odb $$@)
@@ -114,7 +116,8 @@ $$($(1)_BUILD)/routed.odb: $$($(1)_DROUTED) $$($(1)_BUILD)/eco.stamp
 	ODB=drouted.odb SPEF=drouted.spef $$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl > $$($(1)_BUILD)/eco_extract.log 2>&1 || \
 	  { tail -20 $$($(1)_BUILD)/eco_extract.log; exit 1; }
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/eco_round.tcl > $$($(1)_BUILD)/eco.log 2>&1 || { tail -20 $$($(1)_BUILD)/eco.log; exit 1; }
-	ODB=eco_edit.odb STAGE=eco $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco_route.log
+	ODB=eco_edit.odb STAGE=eco $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco_route.log || \
+	  ODB=eco_edit.odb STAGE=eco $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco_route.log
 endif
 
 $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def &: $$($(1)_BUILD)/routed.odb $$($(1)_BUILD)/fill.stamp
@@ -232,7 +235,8 @@ $$($(1)_KIT_BUILD)/routed.odb: $$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KI
 	  > $$($(1)_KIT_BUILD)/extract.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/extract.log; exit 1; }
 	SIGNED=$$($(1)_BUILD)/final.odb $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/kit_eco.tcl > $$($(1)_KIT_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $$($(1)_KIT_BUILD)/eco.log; exit 1; }
-	ODB=eco_edit.odb STAGE=eco $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco_route.log
+	ODB=eco_edit.odb STAGE=eco $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco_route.log || \
+	  ODB=eco_edit.odb STAGE=eco $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco_route.log
 
 $$($(1)_KIT_BUILD)/final.odb $$($(1)_KIT_BUILD)/final.def &: $$($(1)_KIT_BUILD)/routed.odb
 	$$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/fill.tcl > $$($(1)_KIT_BUILD)/fill.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/fill.log; exit 1; }
