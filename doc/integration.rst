@@ -337,12 +337,12 @@ Sign-off status
    * - setup at SS
      - +28.9 ps
      - +11.7 ps
-     - -108.9 ps
+     - +4.5 ps
      - 0
    * - hold at FF
      - +0.8 ps
      - +5.3 ps
-     - +18.0 ps
+     - +10.1 ps
      - 0
    * - port-register skew at SS
      - 24.0 ps
@@ -352,7 +352,7 @@ Sign-off status
    * - static drop
      - 0.187%
      - 0.195%
-     - 1.69% (VDD), 1.60% (VSS)
+     - 1.61% (VDD), 1.59% (VSS)
      - 0.5%, 2.0%
    * - latency, every port
      - 12 cycles
@@ -362,13 +362,14 @@ Sign-off status
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF FAIL (setup and slew on one net of the ToD; routing, LVS and
-       DRC at seven crowded repeater nets)
+     - not signed off: slew on 24 pins and clock-pin slew on 4 (trial c,
+       stopped after 25 checks, DRC not run)
      -
 
-All figures are of run 014. The kit update's ECO of the top was not
-finished, so the top's views after the kit update are not yet available;
-the partition's are (``build/cng_port_eco/views/``).
+The partition's figures are of run 014 and the top's of run 015's trial
+c. The kit update's ECO of the top was not built on run 015's top, so the
+top's views after the kit update are not yet available; the partition's
+are (``build/cng_port_eco/views/``).
 
 Rebuilding
 ----------

@@ -704,8 +704,8 @@ Hold is repaired with these margins beyond the 8 ps of hold uncertainty.
 
 A single margin of 25 ps at the top put 8,551 hold buffers on the hub's
 own paths at the clock tree stage (run 014). With the margins above the
-top's final database holds 929 hold cells, 548 of them from the clock tree
-stage (run 015).
+top's final database of run 015's trial c holds 929 hold cells, 548 of
+them from the clock tree stage.
 
 The partition grid has M1 and M2 rails with M5 and M6 straps, and its supply
 pins are its M6 straps. The top has the same rails and straps in its

@@ -124,4 +124,48 @@ gives every load of a tie net a tie cell of its own, and puts a buffer
 beside the registers of a clock net that lie more than 45 um from its
 driver, ahead of its timing repair.
 
-RESULTS
+Trial c at sign-off
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Trial c (run 015)
+     - Run 014
+   * - slack
+     - passes: setup +4.5 ps at SS (hub to ``fb_desc[7]``), hold +10.1 ps
+       at FF
+     - setup -108.9 ps, hold +18.0 ps
+   * - electrical
+     - 22 pins over 0.32 ns at SS (0.465 ns), 2 at TT and FF (0.353 ns)
+     - 60 pins (0.413 ns)
+   * - clocks
+     - clock-pin slew 76.2 ps at TT on 4 pins; port skew passes
+     - passes
+   * - routing
+     - passes: 0 violations
+     - 25 violations
+   * - LVS
+     - passes
+     - 1 short
+   * - IR drop
+     - 1.61% on VDD, 1.59% on VSS
+     - 1.69%, 1.60%
+   * - DRC, mutants, activity
+     - not run (stopped)
+     - 21 markers; 93.3%
+
+Setup at SS is thin on the feedback port, whose hold repair asks for 35 ps
+more than the rest: the hub to ``fb_desc[7]`` has 4.5 ps left of its
+470 ps output budget.
+
+Not done
+--------
+
+The top built with the ECO round of commit ca8cc55 (trial d) added 244
+cells, among them 34 tie cells and 50 clock-leaf buffers, and read setup
++49.7 ps and hold +10.0 ps on its own extraction; its routing was still
+running, on its third attempt after two stops at DRT-1231, when this
+record was written, so it has no sign-off run. Neither the kit update's
+ECO of the top nor the own checks ran on run 015's top.

@@ -222,3 +222,25 @@ SRAM's typical-only Liberty is an estimate.
      - 16 (router, after the ECO round)
      -
      - 014-closure-rebuild
+   * - 015
+     - 36732a1
+     - ``cng_top``
+     - trials a and b: unequal channels, then no repeater between pairs, to global route
+     - +15.1, +42.2 (global route)
+     - 0.0
+     - +24.6, +10.1
+     - 437, 180
+     - not routed
+     -
+     - 015-top-channels
+   * - 015
+     - 36732a1, ca8cc55
+     - ``cng_top``
+     - trial c to GDS with the ECO round's straight guides; sign-off stopped after 25 checks: FAIL (electrical, clocks)
+     - +4.5 (sign-off)
+     - 0.0
+     - +10.1 (sign-off)
+     - 181 (global route)
+     - 0 (router, after the ECO round)
+     -
+     - 015-top-channels

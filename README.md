@@ -11,14 +11,17 @@ register ring controller and the round-robin merge of the feedback streams.
 
 ![cng_top after routing: eight partitions stacked north to south with the hub between partitions 3 and 4; top wires cross the partitions on M7](doc/images/cng_top_final.png)
 
-The top of run 014 after its ECO round, drawn by `scripts/picture.tcl`
+The top of run 015 (trial c) after its ECO round, drawn by `scripts/picture.tcl`
 (`make pictures` draws both levels from their final databases).
 
 ## Targets
 
-Figures come from `signoff run` on the routed layouts of run 014 (both
-levels built by `make` from commit 379b96d, the top's ECO round routed with
-the iteration limit of commit ade65c4) at SS (0.63 V, 100 C) for setup and
+Partition figures come from `signoff run` on the routed layout of run 014
+(built by `make` from commit 379b96d). Top figures come from run 015's
+trial c (built by `make` from commit 36732a1 with the ECO round's guides of
+commit ca8cc55), whose sign-off run was stopped after 25 of its checks once
+its two misses had been read; its DRC, mutants and the rest were not run.
+All are at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV, the specification's uncertainty and extracted
 parasitics. Every figure that rests on the SRAM's typical-only Liberty
 (SRAM paths, power, drop) is an estimate. Runs are listed in `runs/`.
@@ -26,19 +29,19 @@ parasitics. Every figure that rests on the SRAM's typical-only Liberty
 | Target | Required | Before the kit update | After the kit update | Run |
 | --- | --- | --- | --- | --- |
 | Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014 |
-| Core clock, top | 1.0625 GHz, setup met at SS | not met: -108.9 ps, 25 endpoints of the ToD's load path through one slew buffer that the ECO round added | built, not signed off | 014 |
-| Hold | met at every corner | partition +0.8 ps, top +18.0 ps at FF | partition +5.3 ps | 014 |
+| Core clock, top | 1.0625 GHz, setup met at SS | +4.5 ps (hub to `fb_desc[7]`) | not built | 015 |
+| Hold | met at every corner | partition +0.8 ps (014), top +10.1 ps at FF (015) | partition +5.3 ps | 014, 015 |
 | West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles (partition bench) | 014 |
 | Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 014 |
 | Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
 | Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014 |
-| Plain top channels | at most 12 um | 4.8 um between partitions, 3.9 and 4.2 um at the sides | unchanged | 014 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.187%, top 1.69% on VDD and 1.60% on VSS | partition 0.195% | 014 |
-| Clock-pin slew at TT | 60 ps | partition 46.7 ps; top passes | partition 49.6 ps | 014 |
-| Port-register skew at SS | 47.1 ps | partition 24.0 ps; top passes | partition 25.7 ps | 014 |
-| Slew at SS | 0.32 ns (Liberty) | partition met; top 60 pins over (0.413 ns worst), the same buffer's net | | 014 |
-| DRC, LVS | clean | partition clean; top: 1 LVS short and 1 M6 marker at 7 crowded repeater nets, 20 V7.AUX.1 markers at the south end of the new grid | partition clean | 014 |
-| Banned cells of the kit update | none | 11 at the partition, 1 at the top | 0 at the partition; the top's ECO round swapped its one, and its database was not finished | 014 |
+| Plain top channels | at most 12 um | 6.30 um in each pair channel, 3.00 um between pairs, 3.50 um beside the hub, 4.78 um at the die edges, 3.9 and 4.2 um at the sides | unchanged | 015 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD and 1.59% on VSS (015) | partition 0.195% | 014, 015 |
+| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014); top 76.2 ps on 4 pins of one FIFO clock leaf (015) | partition 49.6 ps | 014, 015 |
+| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (015) | partition 25.7 ps | 014, 015 |
+| Slew at SS | 0.32 ns (Liberty) | partition met (014); top 22 pins over (0.465 ns worst), at buffers that the ECO round put outside the hub's fence, and 2 at TT and FF on a die-wide tie net (015) | | 014, 015 |
+| DRC, LVS | clean | partition clean (014); top LVS clean and 0 router violations, DRC not run (015) | partition clean | 014, 015 |
+| Banned cells of the kit update | none | 11 at the partition, 1 at the top | 0 at the partition; the top's was not built on run 015 | 014 |
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
 ## Status
@@ -49,23 +52,29 @@ Not signed off as a whole.
 - `cng_port_eco`, the partition after the kit update: SIGNOFF PASS
   (run 014), with no banned instance, no start cell moved and the
   latency of 12 cycles confirmed by the bench and gate-level runs.
-- `cng_top`: SIGNOFF FAIL (run 014) on setup and slew, with routing, LVS
-  and DRC open under their pending rows; 24 checks pass, among them the
-  drop (1.69%), clocks, hold, equivalence and every function check. The setup and slew misses come
-  from one net that the ECO round's slew repair made (`load_slew13094`, 56
-  loads, 64.9 fF): the round timed it on estimated wires, and it was not
-  timed again after its routing. A second ECO round on the routed result
-  is the fix; it was not run.
-- `cng_top_eco`: the kit update's ECO of the top was built from run 014's
-  top and was not signed off.
+- `cng_top`: not signed off. Run 015 rebuilt it with pair channels of
+  6.30 um, repeaters only in the pair channels and the hub, and hold
+  margins on the boundary paths alone (929 hold cells, against about
+  8,800 in run 014). Its trial c routed to 0 violations once the ECO round
+  gave the nets at the router's last violations straight guides along M7,
+  and a sign-off run, stopped after 25 checks, passed slack (+4.5 ps
+  setup, +10.1 ps hold), routing, LVS, IR drop (1.61%) and every function
+  check, and failed electrical (22 slew pins, at buffers that the round had
+  put outside the hub's fence, and a die-wide tie net) and clocks (one
+  FIFO clock leaf of 92 um, 76.2 ps). The ECO round now fences its new
+  cells, gives each tie load its own tie cell and splits clock leaves
+  wider than 45 um (commit ca8cc55); the top built with it (trial d) was
+  still in its ECO routing when this was written, and is not signed off.
+- `cng_top_eco`: not built on run 015's top and not signed off.
 
 Each miss stands in `signoff/pending` with its best figure and cause.
 
 The closure changes since run 012: the partition's designed clock tree
 (`flow/cng_port/clock.tcl`), a driver for every partition output, the
 partition's face-edge and ring inputs no earlier than 15 ps, the merge's
-full-flag copies, planned repeaters in the channels
-(`flow/cng_top/repeaters.tcl`), hold cells beside their loads, the top's
+full-flag copies, unequal channels with planned repeaters in the pair
+channels (`flow/cng_top/repeaters.tcl`), hold cells beside their loads and
+boundary-only hold margins, the top's
 power grid of 1.6 um M8 and M9 straps at 5.2 um with an M7 pair on each
 partition's centre line and six columns of bumps, and an ECO stage at both
 levels that keeps every unchanged cell and wire (`flow/eco.tcl`). The kit
@@ -73,7 +82,7 @@ update is applied by `scripts/kit_update.py` at build time and taken as an
 ECO by `flow/kit_eco.tcl`.
 
 The project's own checks run in `make signoff` after the sign-off runs,
-and again on the ECO levels with the banned-cell count (`ECO=1`). Run 014:
+and again on the ECO levels with the banned-cell count (`ECO=1`). Run 014 (they were not run on run 015's top):
 
 | Check | Script | Result |
 | --- | --- | --- |
