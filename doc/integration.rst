@@ -337,12 +337,12 @@ Sign-off status
    * - setup at SS
      - +28.9 ps
      - +11.7 ps
-     - +4.5 ps
+     - +37.5 ps
      - 0
    * - hold at FF
      - +0.8 ps
      - +5.3 ps
-     - +10.1 ps
+     - -8.4 ps (2 endpoints)
      - 0
    * - port-register skew at SS
      - 24.0 ps
@@ -362,12 +362,11 @@ Sign-off status
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - not signed off: slew on 24 pins and clock-pin slew on 4 (trial c,
-       stopped after 25 checks, DRC not run)
+     - SIGNOFF FAIL: hold on 2 endpoints, slew on 2 pins
      -
 
 The partition's figures are of run 014 and the top's of run 015's trial
-c. The kit update's ECO of the top was not built on run 015's top, so the
+d. The kit update's ECO of the top was not built on run 015's top, so the
 top's views after the kit update are not yet available; the partition's
 are (``build/cng_port_eco/views/``).
 

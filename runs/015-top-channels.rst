@@ -2,9 +2,11 @@ Run 015: the top rebuilt with unequal channels, repeaters in the pair channels a
 =========================================================================================================
 
 The partition is run 014's (commit 379b96d), unchanged. The top was
-rebuilt by ``make`` from its floorplan with ``THREADS=12``, three times up
+rebuilt by ``make`` from its floorplan with ``THREADS=12`` (10 for trial
+d's ECO round), three times up
 to global routing and then to GDS, with the changes of commit 36732a1 and
-the ECO round's own guides of commit COMMIT_ECO.
+the ECO round of commit ca8cc55 (trial d; trial c had only its straight
+guides).
 
 Cause and fix
 -------------
@@ -160,12 +162,61 @@ Setup at SS is thin on the feedback port, whose hold repair asks for 35 ps
 more than the rest: the hub to ``fb_desc[7]`` has 4.5 ps left of its
 470 ps output budget.
 
+Trial d at sign-off
+-------------------
+
+The top built with the ECO round of commit ca8cc55 (trial d) added 244
+cells in the round, among them 34 tie cells and 50 clock-leaf buffers, and
+read setup +49.7 ps and hold +10.0 ps on its own extraction. Its routing
+stopped twice at DRT-1231 and ended on the third attempt with 0
+violations, 41 of 27,290 kept wires changed. The final database holds 920
+hold cells and 1,655 repeaters.
+
+``signoff run signoff/cng_top.toml --record`` (``-j 14``) gave SIGNOFF
+FAIL: 27 checks passed, slack and electrical failed. The cell area is
+4,942.7 um2 (5,785.5 um2 in run 014).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Trial d
+     - Trial c
+   * - slack
+     - setup +37.5 ps at SS; hold -8.4 ps at FF, -3.6 ps at TT, on 2
+       endpoints
+     - setup +4.5 ps, hold +10.1 ps
+   * - electrical
+     - 2 pins over 0.32 ns at SS (0.337 ns)
+     - 24 pins (0.465 ns)
+   * - clocks
+     - passes
+     - 76.2 ps on 4 pins
+   * - routing, LVS
+     - pass
+     - pass
+   * - IR drop
+     - 1.61% on VDD, 1.59% on VSS
+     - the same
+   * - DRC
+     - passes, on 212 of the die's 1,056 windows as the deck samples them
+     - not run
+   * - every function check, equivalence, crossings, power, grid
+     - pass
+     - pass
+
+The two hold misses are scan-shift paths inside FIFO 3's head register
+(``head[72]`` to ``head[76]/SI``), whose capture clock comes from one of
+the round's new clock-leaf buffers: the round repaired hold with that
+buffer's net on estimated wires (+10.0 ps), and sign-off, on its routed
+wire, reads -8.4 ps. The two slew pins are inputs of planned repeaters at
+the far end of a segment of two partition pitches, 0.337 and 0.321 ns
+against 0.32 ns, where the round's repair also read estimates. A second
+round on the routed database, reading sign-off's extraction, would time
+both; it was not run, for lack of time in this run.
+
 Not done
 --------
 
-The top built with the ECO round of commit ca8cc55 (trial d) added 244
-cells, among them 34 tie cells and 50 clock-leaf buffers, and read setup
-+49.7 ps and hold +10.0 ps on its own extraction; its routing was still
-running, on its third attempt after two stops at DRT-1231, when this
-record was written, so it has no sign-off run. Neither the kit update's
-ECO of the top nor the own checks ran on run 015's top.
+Neither the kit update's ECO of the top nor the own checks (flat timing
+among them) ran on run 015's top.

@@ -244,3 +244,14 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router, after the ECO round)
      -
      - 015-top-channels
+   * - 015
+     - ca8cc55
+     - ``cng_top``
+     - trial d to GDS with the ECO round's fence, tie and clock-leaf fixes, sign-off in full: FAIL (hold on 2 endpoints, slew on 2 pins)
+     - +37.5 (sign-off)
+     - 0.0
+     - -8.4 (sign-off)
+     - 181 (global route)
+     - 0 (router, after the ECO round)
+     -
+     - 015-top-channels

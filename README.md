@@ -11,16 +11,14 @@ register ring controller and the round-robin merge of the feedback streams.
 
 ![cng_top after routing: eight partitions stacked north to south with the hub between partitions 3 and 4; top wires cross the partitions on M7](doc/images/cng_top_final.png)
 
-The top of run 015 (trial c) after its ECO round, drawn by `scripts/picture.tcl`
+The top of run 015 (trial d) after its ECO round, drawn by `scripts/picture.tcl`
 (`make pictures` draws both levels from their final databases).
 
 ## Targets
 
 Partition figures come from `signoff run` on the routed layout of run 014
 (built by `make` from commit 379b96d). Top figures come from run 015's
-trial c (built by `make` from commit 36732a1 with the ECO round's guides of
-commit ca8cc55), whose sign-off run was stopped after 25 of its checks once
-its two misses had been read; its DRC, mutants and the rest were not run.
+trial d, built by `make` from commit ca8cc55 and signed in full (`--record`).
 All are at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV, the specification's uncertainty and extracted
 parasitics. Every figure that rests on the SRAM's typical-only Liberty
@@ -29,18 +27,18 @@ parasitics. Every figure that rests on the SRAM's typical-only Liberty
 | Target | Required | Before the kit update | After the kit update | Run |
 | --- | --- | --- | --- | --- |
 | Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014 |
-| Core clock, top | 1.0625 GHz, setup met at SS | +4.5 ps (hub to `fb_desc[7]`) | not built | 015 |
-| Hold | met at every corner | partition +0.8 ps (014), top +10.1 ps at FF (015) | partition +5.3 ps | 014, 015 |
+| Core clock, top | 1.0625 GHz, setup met at SS | +37.5 ps | not built | 015 |
+| Hold | met at every corner | partition +0.8 ps (014); top not met: -8.4 ps at FF on 2 scan-shift endpoints in FIFO 3 behind a clock-leaf buffer of the ECO round (015) | partition +5.3 ps | 014, 015 |
 | West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles (partition bench) | 014 |
 | Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 014 |
 | Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
 | Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014 |
 | Plain top channels | at most 12 um | 6.30 um in each pair channel, 3.00 um between pairs, 3.50 um beside the hub, 4.78 um at the die edges, 3.9 and 4.2 um at the sides | unchanged | 015 |
 | Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD and 1.59% on VSS (015) | partition 0.195% | 014, 015 |
-| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014); top 76.2 ps on 4 pins of one FIFO clock leaf (015) | partition 49.6 ps | 014, 015 |
+| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014); top passes (015) | partition 49.6 ps | 014, 015 |
 | Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (015) | partition 25.7 ps | 014, 015 |
-| Slew at SS | 0.32 ns (Liberty) | partition met (014); top 22 pins over (0.465 ns worst), at buffers that the ECO round put outside the hub's fence, and 2 at TT and FF on a die-wide tie net (015) | | 014, 015 |
-| DRC, LVS | clean | partition clean (014); top LVS clean and 0 router violations, DRC not run (015) | partition clean | 014, 015 |
+| Slew at SS | 0.32 ns (Liberty) | partition met (014); top 2 pins over, 0.337 ns worst, at inputs of planned repeaters (015) | | 014, 015 |
+| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (015) | partition clean | 014, 015 |
 | Banned cells of the kit update | none | 11 at the partition, 1 at the top | 0 at the partition; the top's was not built on run 015 | 014 |
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
@@ -52,19 +50,17 @@ Not signed off as a whole.
 - `cng_port_eco`, the partition after the kit update: SIGNOFF PASS
   (run 014), with no banned instance, no start cell moved and the
   latency of 12 cycles confirmed by the bench and gate-level runs.
-- `cng_top`: not signed off. Run 015 rebuilt it with pair channels of
+- `cng_top`: SIGNOFF FAIL (run 015, trial d) on two hold endpoints
+  (-8.4 ps at FF) and two slew pins (0.337 ns), with setup +37.5 ps, IR
+  drop 1.61%, clocks, routing (0 violations), LVS and every function check
+  passing, and DRC and mutants (27 checks) passing. Run 015 rebuilt the top with pair channels of
   6.30 um, repeaters only in the pair channels and the hub, and hold
-  margins on the boundary paths alone (929 hold cells, against about
-  8,800 in run 014). Its trial c routed to 0 violations once the ECO round
-  gave the nets at the router's last violations straight guides along M7,
-  and a sign-off run, stopped after 25 checks, passed slack (+4.5 ps
-  setup, +10.1 ps hold), routing, LVS, IR drop (1.61%) and every function
-  check, and failed electrical (22 slew pins, at buffers that the round had
-  put outside the hub's fence, and a die-wide tie net) and clocks (one
-  FIFO clock leaf of 92 um, 76.2 ps). The ECO round now fences its new
-  cells, gives each tie load its own tie cell and splits clock leaves
-  wider than 45 um (commit ca8cc55); the top built with it (trial d) was
-  still in its ECO routing when this was written, and is not signed off.
+  margins on the boundary paths alone (920 hold cells, against about
+  8,800 in run 014); its ECO round gives the nets at the router's last
+  violations straight guides along M7, fences its new cells, gives each
+  tie load its own tie cell and splits clock leaves wider than 45 um. The
+  four misses come from the round's own new nets, timed on estimated
+  wires; a second round on the routed database is the fix, not yet run.
 - `cng_top_eco`: not built on run 015's top and not signed off.
 
 Each miss stands in `signoff/pending` with its best figure and cause.
