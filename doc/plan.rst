@@ -499,9 +499,15 @@ beyond that pin's channel. The channels between pairs hold no pins and take
 no repeater, since one repeater there for every passing bus crowded them
 (run 015). No wire between two cells then runs longer than two partition
 pitches (98.1 um) plus its travel along the channel. At the platform's M7
-figures (12.5 ohm and 0.147 fF per um), such a segment is 1.23 kohm and
-14.4 fF, about 9 ps of wire and 30 to 40 ps of repeater delay at SS, with
-a slew well under the limit. A chain ends at the hub band, whose cells the
+figures (12.5 ohm and 0.147 fF per um), such a segment would be 1.23 kohm
+and 14.4 fF, about 9 ps of wire and 30 to 40 ps of repeater delay at SS,
+with a slew well under the limit. Extracted, the routed segments are
+larger: the 95.9 um segment from ``repeater_1482`` to ``repeater_1481``
+measured 4.55 kohm and 35.4 fF (run 015, after the first ECO round), and
+with BUFx4f drivers about 40 segments reached 0.27 to 0.34 ns of slew at
+SS, two of them over the 0.32 ns limit. The second ECO round therefore
+sizes up each planned repeater whose load sees more than 0.304 ns (95% of
+the limit), up to BUFx12f. A chain ends at the hub band, whose cells the
 placer puts next to the channel that the net arrives by, so the longest
 path, feedback from partitions 0 and 1, has two repeaters (three up to run
 014). The cycle is shared as follows

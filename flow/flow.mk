@@ -15,6 +15,8 @@ cng_port_PARAMS := $(if $(NUM_PROFILES),NUM_PROFILES $(NUM_PROFILES))
 cng_top_PARAMS :=
 cng_port_MACROS := fakeregfile_128x64
 cng_top_MACROS := fakeregfile_128x64
+cng_port_ECO_ROUND2 :=
+cng_top_ECO_ROUND2 := yes
 cng_port_BLACKBOXES :=
 cng_top_BLACKBOXES := cng_port
 cng_port_VIEWS :=
@@ -49,6 +51,7 @@ $(1)_LATE_SETUP := $$($(1)_SETUP) $$(FLOW)/$(1)/backend.tcl $$(wildcard $$(FLOW)
 $(1)_ENV = BLOCK=$(1) BUILD=$$($(1)_BUILD)
 $(1)_ECO := $$(wildcard $$(FLOW)/$(1)/eco.tcl)
 $(1)_DROUTED = $$($(1)_BUILD)/$$(if $$($(1)_ECO),drouted,routed).odb
+$(1)_ECO1 = $$($(1)_BUILD)/$$(if $$($(1)_ECO_ROUND2),eco1,routed).odb
 
 $$($(1)_BUILD)/synth.stamp: flow-always
 	$$(call stamp,$$($(1)_FILES) $$(FLOW)/synth.tcl,$$($(1)_PARAMS) $$($(1)_BLACKBOXES) $$(CORE_PERIOD_PS))
@@ -101,7 +104,8 @@ $$($(1)_BUILD)/grt.odb: $$($(1)_BUILD)/cts.odb $$($(1)_BUILD)/grt.stamp
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/grt.tcl > $$($(1)_BUILD)/grt.log 2>&1 || { tail -20 $$($(1)_BUILD)/grt.log; exit 1; }
 
 # A block with an ECO script keeps the detailed router's database as
-# drouted.odb, and its ECO stage writes routed.odb from it. The top's ECO
+# drouted.odb, and its ECO stage writes routed.odb from it (the top in two
+# rounds, below). The top's ECO
 # routing met DRT-1231 on a new pin in each of its first three attempts
 # (run 015), so the stage starts reroute.sh once more before it fails.
 $$($(1)_DROUTED): $$($(1)_BUILD)/grt.odb $$($(1)_BUILD)/route.stamp
@@ -112,12 +116,28 @@ ifneq ($$($(1)_ECO),)
 $$($(1)_BUILD)/eco.stamp: flow-always
 	$$(call stamp,$$($(1)_DROUTED) $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/eco_round.tcl $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
 
-$$($(1)_BUILD)/routed.odb: $$($(1)_DROUTED) $$($(1)_BUILD)/eco.stamp
+$$($(1)_ECO1): $$($(1)_DROUTED) $$($(1)_BUILD)/eco.stamp
 	ODB=drouted.odb SPEF=drouted.spef $$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl > $$($(1)_BUILD)/eco_extract.log 2>&1 || \
 	  { tail -20 $$($(1)_BUILD)/eco_extract.log; exit 1; }
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/eco_round.tcl > $$($(1)_BUILD)/eco.log 2>&1 || { tail -20 $$($(1)_BUILD)/eco.log; exit 1; }
 	ODB=eco_edit.odb STAGE=eco $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco_route.log || \
 	  ODB=eco_edit.odb STAGE=eco $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco_route.log
+	$$(if $$($(1)_ECO_ROUND2),mv $$($(1)_BUILD)/routed.odb $$@)
+endif
+
+# The top's second round repairs on the first round's database extracted
+# again, since the first times its own new nets on estimates (run 015). The
+# partition signed off after one round (run 014).
+ifneq ($$($(1)_ECO_ROUND2),)
+$$($(1)_BUILD)/eco2.stamp: flow-always
+	$$(call stamp,$$($(1)_BUILD)/eco1.odb $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/eco_round2.tcl $$(wildcard $$(FLOW)/$(1)/eco2.tcl) $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+
+$$($(1)_BUILD)/routed.odb: $$($(1)_BUILD)/eco1.odb $$($(1)_BUILD)/eco2.stamp
+	ODB=eco1.odb SPEF=eco1.spef $$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl > $$($(1)_BUILD)/eco2_extract.log 2>&1 || \
+	  { tail -20 $$($(1)_BUILD)/eco2_extract.log; exit 1; }
+	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/eco_round2.tcl > $$($(1)_BUILD)/eco2.log 2>&1 || { tail -20 $$($(1)_BUILD)/eco2.log; exit 1; }
+	ODB=eco2_edit.odb STAGE=eco2 $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco2_route.log || \
+	  ODB=eco2_edit.odb STAGE=eco2 $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco2_route.log
 endif
 
 $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def &: $$($(1)_BUILD)/routed.odb $$($(1)_BUILD)/fill.stamp
@@ -230,13 +250,28 @@ $$($(1)_KIT_BUILD)/eco.stamp: flow-always
 	$$(call stamp,$$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$(FLOW)/kit_eco.tcl $$(FLOW)/kit_swap.tcl \
 	  $$(FLOW)/eco.tcl $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP) $$($(1)_ECO),)
 
-$$($(1)_KIT_BUILD)/routed.odb: $$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_BUILD)/eco.stamp
+$$($(1)_KIT_BUILD)/$$(if $$($(1)_ECO_ROUND2),eco1,routed).odb: $$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_BUILD)/eco.stamp
 	ODB=$$($(1)_BUILD)/final.odb SPEF=signed.spef $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl \
 	  > $$($(1)_KIT_BUILD)/extract.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/extract.log; exit 1; }
 	SIGNED=$$($(1)_BUILD)/final.odb $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/kit_eco.tcl > $$($(1)_KIT_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $$($(1)_KIT_BUILD)/eco.log; exit 1; }
 	ODB=eco_edit.odb STAGE=eco $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco_route.log || \
 	  ODB=eco_edit.odb STAGE=eco $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco_route.log
+	$$(if $$($(1)_ECO_ROUND2),mv $$($(1)_KIT_BUILD)/routed.odb $$@)
+
+# the top's second round after the kit update, as before it
+ifneq ($$($(1)_ECO_ROUND2),)
+$$($(1)_KIT_BUILD)/eco2.stamp: flow-always
+	$$(call stamp,$$($(1)_KIT_BUILD)/eco1.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/eco_round2.tcl $$(wildcard $$(FLOW)/$(1)/eco2.tcl) $$(FLOW)/extract.tcl \
+	  $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+
+$$($(1)_KIT_BUILD)/routed.odb: $$($(1)_KIT_BUILD)/eco1.odb $$($(1)_KIT_BUILD)/eco2.stamp
+	ODB=eco1.odb SPEF=eco1.spef $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl > $$($(1)_KIT_BUILD)/eco2_extract.log 2>&1 || \
+	  { tail -20 $$($(1)_KIT_BUILD)/eco2_extract.log; exit 1; }
+	$$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/eco_round2.tcl > $$($(1)_KIT_BUILD)/eco2.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/eco2.log; exit 1; }
+	ODB=eco2_edit.odb STAGE=eco2 $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco2_route.log || \
+	  ODB=eco2_edit.odb STAGE=eco2 $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco2_route.log
+endif
 
 $$($(1)_KIT_BUILD)/final.odb $$($(1)_KIT_BUILD)/final.def &: $$($(1)_KIT_BUILD)/routed.odb
 	$$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/fill.tcl > $$($(1)_KIT_BUILD)/fill.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/fill.log; exit 1; }
