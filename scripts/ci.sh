@@ -31,15 +31,34 @@ signoff_run() {
   [ "$status" -eq 0 ] && [[ $last =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
 }
 
+# the counter proof on a planted copy in $1/rtl, which must end in FAIL
+planted_proof() {
+  local dir=$1
+  sed "s|rtl/cng_stat_counter.sv|$dir/rtl/cng_stat_counter.sv|" formal/stat_counter.sby >"$dir/stat_counter.sby"
+  sby -f -d "$dir/run" "$dir/stat_counter.sby" | tee "$dir/sby.log"
+  grep -q 'DONE (FAIL' "$dir/sby.log"
+}
+
 # a proof that must fail on a counter that saturates
 formal_bad_case() {
   local dir=build/ci/formal_bad
   mkdir -p "$dir/rtl"
   sed 's/value_q <= value_q + 48.d1;/value_q <= \&value_q ? value_q : value_q + 48'"'"'d1;/' rtl/cng_stat_counter.sv >"$dir/rtl/cng_stat_counter.sv"
   ! cmp -s rtl/cng_stat_counter.sv "$dir/rtl/cng_stat_counter.sv" || { echo "the bad case was not planted"; return 1; }
-  sed "s|rtl/cng_stat_counter.sv|$dir/rtl/cng_stat_counter.sv|" formal/stat_counter.sby >"$dir/stat_counter.sby"
-  sby -f -d "$dir/run" "$dir/stat_counter.sby" | tee "$dir/sby.log"
-  grep -q 'DONE (FAIL' "$dir/sby.log"
+  planted_proof "$dir"
+}
+
+# Mutant 14 of the top's draw survives the bench, because no simulation
+# reaches bit 39 of u_port4.u_regs.u_notify_count. Here that bit of the next
+# value is stuck at 0.
+formal_stuck_bit_case() {
+  local dir=build/ci/formal_stuck_bit
+  mkdir -p "$dir/rtl"
+  sed -e 's/end else if (count) begin/end else begin/' \
+      -e 's/value_q <= value_q + 48.d1;/value_q <= (count ? value_q + 48'"'"'d1 : value_q) \& ~(48'"'"'d1 << 39);/' \
+      rtl/cng_stat_counter.sv >"$dir/rtl/cng_stat_counter.sv"
+  [ "$(diff rtl/cng_stat_counter.sv "$dir/rtl/cng_stat_counter.sv" | grep -c '^>')" -eq 2 ] || { echo "the bad case was not planted"; return 1; }
+  planted_proof "$dir"
 }
 
 # The top's mutant draw is the longest step, so it gets the suite's thread
@@ -88,6 +107,7 @@ placed_netlist() {
 formal_group() {
   step formal make formal
   step formal_bad_case formal_bad_case
+  step formal_stuck_bit_case formal_stuck_bit_case
   step four_state make four-state
   step four_state_bad_cases make four-state-test
   step kit_update make kit-update
