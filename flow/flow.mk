@@ -17,6 +17,8 @@ cng_port_MACROS := fakeregfile_128x64
 cng_top_MACROS := fakeregfile_128x64
 cng_port_ECO_ROUND2 :=
 cng_top_ECO_ROUND2 := yes
+cng_port_KIT_SCRIPT = $(FLOW)/kit_eco.tcl
+cng_top_KIT_SCRIPT = $(FLOW)/cng_top/kit_eco.tcl
 cng_port_BLACKBOXES :=
 cng_top_BLACKBOXES := cng_port
 cng_port_VIEWS :=
@@ -247,28 +249,29 @@ $(1)_KIT_BUILD := $$(FLOW_BUILD)/$(1)_eco
 $(1)_KIT_ENV = BLOCK=$(1) BUILD=$$($(1)_KIT_BUILD) KIT=$$(KIT_DIR)
 
 $$($(1)_KIT_BUILD)/eco.stamp: flow-always
-	$$(call stamp,$$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$(FLOW)/kit_eco.tcl $$(FLOW)/kit_swap.tcl \
+	$$(call stamp,$$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_SCRIPT) $$(FLOW)/kit_swap.tcl \
 	  $$(FLOW)/eco.tcl $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP) $$($(1)_ECO),)
 
 $$($(1)_KIT_BUILD)/$$(if $$($(1)_ECO_ROUND2),eco1,routed).odb: $$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_BUILD)/eco.stamp
 	ODB=$$($(1)_BUILD)/final.odb SPEF=signed.spef $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl \
 	  > $$($(1)_KIT_BUILD)/extract.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/extract.log; exit 1; }
-	SIGNED=$$($(1)_BUILD)/final.odb $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/kit_eco.tcl > $$($(1)_KIT_BUILD)/eco.log 2>&1 || \
+	ROUND=1 SIGNED=$$($(1)_BUILD)/final.odb $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$($(1)_KIT_SCRIPT) > $$($(1)_KIT_BUILD)/eco.log 2>&1 || \
 	  { tail -20 $$($(1)_KIT_BUILD)/eco.log; exit 1; }
 	ODB=eco_edit.odb STAGE=eco $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco_route.log || \
 	  ODB=eco_edit.odb STAGE=eco $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco_route.log
 	$$(if $$($(1)_ECO_ROUND2),mv $$($(1)_KIT_BUILD)/routed.odb $$@)
 
-# the top's second round after the kit update, as before it
+# The top's second round after the kit update, as before it, with the
+# top's own kit script.
 ifneq ($$($(1)_ECO_ROUND2),)
 $$($(1)_KIT_BUILD)/eco2.stamp: flow-always
-	$$(call stamp,$$($(1)_KIT_BUILD)/eco1.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/eco_round2.tcl $$(wildcard $$(FLOW)/$(1)/eco2.tcl) $$(FLOW)/extract.tcl \
+	$$(call stamp,$$($(1)_KIT_BUILD)/eco1.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/kit_swap.tcl $$($(1)_KIT_SCRIPT) $$(FLOW)/extract.tcl \
 	  $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
 
 $$($(1)_KIT_BUILD)/routed.odb: $$($(1)_KIT_BUILD)/eco1.odb $$($(1)_KIT_BUILD)/eco2.stamp
 	ODB=eco1.odb SPEF=eco1.spef $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl > $$($(1)_KIT_BUILD)/eco2_extract.log 2>&1 || \
 	  { tail -20 $$($(1)_KIT_BUILD)/eco2_extract.log; exit 1; }
-	$$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$(FLOW)/eco_round2.tcl > $$($(1)_KIT_BUILD)/eco2.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/eco2.log; exit 1; }
+	ROUND=2 $$($(1)_KIT_ENV) $$(OPENROAD_RUN) $$($(1)_KIT_SCRIPT) > $$($(1)_KIT_BUILD)/eco2.log 2>&1 || { tail -20 $$($(1)_KIT_BUILD)/eco2.log; exit 1; }
 	ODB=eco2_edit.odb STAGE=eco2 $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco2_route.log || \
 	  ODB=eco2_edit.odb STAGE=eco2 $$($(1)_KIT_ENV) $$(FLOW)/reroute.sh $$($(1)_KIT_BUILD)/eco2_route.log
 endif
