@@ -175,7 +175,10 @@ measured figures. Bench runs are named by their ``+test`` argument.
      - Repeater delay corrected. A chain ends at the hub band. Repeaters
        stand only in the pair channels and the hub since run 015, so with
        the repeater beside each partition output the longest path has two.
-     - top setup at SS and flat timing (run 015)
+       Extracted segments of two pitches are about three times the
+       estimate's RC, so the second ECO round sizes up 14 repeaters for
+       slew (run 016).
+     - top setup and slew at SS, and flat timing (run 016)
    * - C6
      - No minimum delay is budgeted at any boundary, so a partition signed
        off alone cannot see the hold requirement of the top's paths.
@@ -190,8 +193,9 @@ measured figures. Bench runs are named by their ``+test`` argument.
        reached only the output buffer.
      - low
      - The plan's merge paragraph says so. About 210 of the 443 ps left
-       are needed.
-     - top setup at SS on ``fb_ready`` (run 014)
+       are needed. Flat timing fails here by 16.5 ps at SS, behind a hold
+       cell of 102 ps on the port (run 016).
+     - top setup at SS on ``fb_ready`` passes, flat timing fails (run 016)
    * - K1
      - A branch buffer drives four SRAM clock pins (100 fF), about ten
        gates and some 280 um of net, about 170 fF: an estimated 156 ps of

@@ -242,8 +242,8 @@ partitions 7 down to 0, to ``scan_out_<k>`` on the north edge. Chains 0 to 2
 shift on ``core_clk`` and chain 3 on ``ring_clk``, both at 100 MHz, and no
 chain mixes clocks. Every flop but the two of each reset synchronizer is a
 scan flop, and every clock gate takes its test enable from ``scan_en``.
-Shift scrambles the SRAMs, so a core reset must follow shift before
-functional use.
+Shift scrambles the SRAMs and the ring registers of chain 3, so a core
+reset and a ring reset must both follow shift before functional use.
 
 .. list-table:: Chain lengths in flops (run 012)
    :header-rows: 1
@@ -317,7 +317,12 @@ with the new capacitance, and routes again only the nets whose cells
 changed. Every cell of the signed database keeps its place, so the
 partition outline, pins, SRAM and partition placement and the latency of
 12 cycles stay as they are. The top's ECO reads the partition's ECO views
-from ``build/cng_port_eco/views/``. Each level has its own sign-off
+from ``build/cng_port_eco/views/`` and has a script of its own
+(``flow/cng_top/kit_eco.tcl``) in two rounds, like the top's ECO stage.
+It does not split tie nets or clock leaves, which would remove or move
+signed cells. At the update's capacitance some segments between planned
+repeaters exceed 0.304 ns of slew at SS, and since a repeater cannot grow
+in place, each such segment takes a new buffer halfway along it. Each level has its own sign-off
 configuration (``signoff/cng_port_eco.toml``, ``signoff/cng_top_eco.toml``)
 with the same limits, the kit's extraction rules at every corner and a
 frozen table that holds the ports, logic, outline, pins, pin order and
@@ -337,13 +342,18 @@ Sign-off status
    * - setup at SS
      - +28.9 ps
      - +11.7 ps
-     - +37.5 ps
+     - +37.6 ps
      - 0
    * - hold at FF
      - +0.8 ps
      - +5.3 ps
-     - -8.4 ps (2 endpoints)
+     - +10.5 ps
      - 0
+   * - worst slew at SS
+     - met
+     - met
+     - 0.305 ns
+     - 0.32 ns
    * - port-register skew at SS
      - 24.0 ps
      - 25.7 ps
@@ -362,13 +372,12 @@ Sign-off status
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF FAIL: hold on 2 endpoints, slew on 2 pins
+     - SIGNOFF PASS
      -
 
-The partition's figures are of run 014 and the top's of run 015's trial
-d. The kit update's ECO of the top was not built on run 015's top, so the
-top's views after the kit update are not yet available; the partition's
-are (``build/cng_port_eco/views/``).
+The partition's figures are of run 014 and the top's of run 016. The top
+after the kit update is not yet signed off. The partition's views after
+the update are in ``build/cng_port_eco/views/``.
 
 Rebuilding
 ----------

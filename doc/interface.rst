@@ -535,8 +535,10 @@ Requests that meet
 are the four scan chains: chains 0 to 2 on ``core_clk`` and chain 3 on
 ``ring_clk``. Each runs through the hub and then partitions 7 to 0, so
 that it ends next to the north edge. Shift
-scrambles the SRAMs, so a core reset must follow shift before functional
-use. ``scan_en`` is 0 in functional use.
+scrambles the SRAMs and the ring nodes' registers on chain 3, so a core
+reset and a ring reset must both follow shift before functional use. A
+ring node left scrambled can hold its request to the partition high and
+stop its station. ``scan_en`` is 0 in functional use.
 
 Partition ports
 ---------------

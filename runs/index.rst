@@ -255,3 +255,14 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router, after the ECO round)
      -
      - 015-top-channels
+   * - 016
+     - 2ca2dc4
+     - ``cng_top``
+     - run 015 trial d's first ECO round, then the second round on its extraction, to GDS; sign-off in full: PASS
+     - +37.6 (sign-off)
+     - 0.0
+     - +10.5 (sign-off)
+     - 181 (global route, run 015)
+     - 0 (router, after the second round)
+     - 4,953
+     - 016-top-second-round

@@ -11,14 +11,14 @@ register ring controller and the round-robin merge of the feedback streams.
 
 ![cng_top after routing: eight partitions stacked north to south with the hub between partitions 3 and 4; top wires cross the partitions on M7](doc/images/cng_top_final.png)
 
-The top of run 015 (trial d) after its ECO round, drawn by `scripts/picture.tcl`
+The top of run 016 after its two ECO rounds, drawn by `scripts/picture.tcl`
 (`make pictures` draws both levels from their final databases).
 
 ## Targets
 
 Partition figures come from `signoff run` on the routed layout of run 014
-(built by `make` from commit 379b96d). Top figures come from run 015's
-trial d, built by `make` from commit ca8cc55 and signed in full (`--record`).
+(built by `make` from commit 379b96d). Top figures come from run 016,
+built by `make` from commit 2ca2dc4 and signed in full (`--record`).
 All are at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV, the specification's uncertainty and extracted
 parasitics. Every figure that rests on the SRAM's typical-only Liberty
@@ -27,41 +27,39 @@ parasitics. Every figure that rests on the SRAM's typical-only Liberty
 | Target | Required | Before the kit update | After the kit update | Run |
 | --- | --- | --- | --- | --- |
 | Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014 |
-| Core clock, top | 1.0625 GHz, setup met at SS | +37.5 ps | not built | 015 |
-| Hold | met at every corner | partition +0.8 ps (014); top not met: -8.4 ps at FF on 2 scan-shift endpoints in FIFO 3 behind a clock-leaf buffer of the ECO round (015) | partition +5.3 ps | 014, 015 |
+| Core clock, top | 1.0625 GHz, setup met at SS | +37.6 ps | not signed off | 016 |
+| Hold | met at every corner | partition +0.8 ps (014), top +10.5 ps (016) | partition +5.3 ps, top not signed off | 014, 016 |
 | West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles (partition bench) | 014 |
 | Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 014 |
 | Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
 | Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014 |
 | Plain top channels | at most 12 um | 6.30 um in each pair channel, 3.00 um between pairs, 3.50 um beside the hub, 4.78 um at the die edges, 3.9 and 4.2 um at the sides | unchanged | 015 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD and 1.59% on VSS (015) | partition 0.195% | 014, 015 |
-| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014); top passes (015) | partition 49.6 ps | 014, 015 |
-| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (015) | partition 25.7 ps | 014, 015 |
-| Slew at SS | 0.32 ns (Liberty) | partition met (014); top 2 pins over, 0.337 ns worst, at inputs of planned repeaters (015) | | 014, 015 |
-| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (015) | partition clean | 014, 015 |
-| Banned cells of the kit update | none | 11 at the partition, 1 at the top | 0 at the partition; the top's was not built on run 015 | 014 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD (016) | partition 0.195%, top not signed off | 014, 016 |
+| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014), top 44.1 ps (016) | partition 49.6 ps, top not signed off | 014, 016 |
+| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (016) | partition 25.7 ps | 014, 016 |
+| Slew at SS | 0.32 ns (Liberty) | partition met (014), top 0.305 ns worst (016) | partition met, top not signed off | 014, 016 |
+| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (016) | partition clean, top not signed off | 014, 016 |
+| Banned cells of the kit update | none | 11 at the partition, 6 at the top | 0 at the partition; top not signed off | 014, 016 |
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
 ## Status
 
-Not signed off as a whole.
+Not signed off as a whole: the top after the kit update and release 1.0 are open.
 
 - `cng_port`: SIGNOFF PASS (run 014), in both modes.
 - `cng_port_eco`, the partition after the kit update: SIGNOFF PASS
   (run 014), with no banned instance, no start cell moved and the
   latency of 12 cycles confirmed by the bench and gate-level runs.
-- `cng_top`: SIGNOFF FAIL (run 015, trial d) on two hold endpoints
-  (-8.4 ps at FF) and two slew pins (0.337 ns), with setup +37.5 ps, IR
-  drop 1.61%, clocks, routing (0 violations), LVS and every function check
-  passing, and DRC and mutants (27 checks) passing. Run 015 rebuilt the top with pair channels of
-  6.30 um, repeaters only in the pair channels and the hub, and hold
-  margins on the boundary paths alone (920 hold cells, against about
-  8,800 in run 014); its ECO round gives the nets at the router's last
+- `cng_top`: SIGNOFF PASS (run 016), with setup +37.6 ps at SS, hold
+  +10.5 ps at FF, a worst slew of 0.305 ns, IR drop 1.61%, 0 router
+  violations, LVS and DRC clean, and every function check passing. Its ECO
+  stage now has two rounds. The first gives the nets at the router's last
   violations straight guides along M7, fences its new cells, gives each
   tie load its own tie cell and splits clock leaves wider than 45 um. The
-  four misses come from the round's own new nets, timed on estimated
-  wires; a second round on the routed database is the fix, not yet run.
-- `cng_top_eco`: not built on run 015's top and not signed off.
+  second extracts the result again, sizes up planned repeaters whose
+  segment is too slow, and repairs slew, setup and hold on extracted wires.
+- `cng_top_eco`, the top after the kit update: not signed off. Its ECO
+  (`flow/cng_top/kit_eco.tcl`, commit c507d20) starts from run 016's top.
 
 Each miss stands in `signoff/pending` with its best figure and cause.
 
@@ -75,20 +73,23 @@ power grid of 1.6 um M8 and M9 straps at 5.2 um with an M7 pair on each
 partition's centre line and six columns of bumps, and an ECO stage at both
 levels that keeps every unchanged cell and wire (`flow/eco.tcl`). The kit
 update is applied by `scripts/kit_update.py` at build time and taken as an
-ECO by `flow/kit_eco.tcl`.
+ECO by `flow/kit_eco.tcl` at the partition and by `flow/cng_top/kit_eco.tcl`
+at the top.
 
 The project's own checks run in `make signoff` after the sign-off runs,
-and again on the ECO levels with the banned-cell count (`ECO=1`). Run 014 (they were not run on run 015's top):
+and again on the ECO levels with the banned-cell count (`ECO=1`). Figures
+are from run 016 on the signed levels (`make signoff-checks` at commit
+2ca2dc4 for the top, run 014's partition):
 
 | Check | Script | Result |
 | --- | --- | --- |
-| scan shift through every chain | `scripts/scan_flush.py` | passes: partition 4 chains (1910, 1910, 1908, 116 flops), top 4 chains through the hub and partitions 7 to 0 |
+| scan shift through every chain | `scripts/scan_flush.py` | passes: partition 4 chains (1910, 1910, 1908, 116 flops, run 014), top 4 chains through the hub and partitions 7 to 0 |
 | four-state reset run (Icarus) | `scripts/four_state.py` | passes |
-| flat timing across the hierarchy | `scripts/flat_timing.tcl` | fails: func setup -108.9 ps at SS (the ToD path above), hold -2.0 ps at FF to `fb_desc[28]`; shift passes |
-| SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.0%, top 0.5%, whole block 0.9% |
+| flat timing across the hierarchy | `scripts/flat_timing.tcl` | fails: func setup -16.5 ps at SS from `fb_ready` through its 102 ps hold cell into the merge's full flags; func hold +0.8 ps at FF; shift passes |
+| SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.0%, top 0.7%, whole block 1.0% |
 | partition utilization | `scripts/utilization.tcl` | passes: 53.7% at placement against 54% +-3 points; 59.6% final, with its growth by cause |
 | fixed latency on every run | `scripts/latency.tcl` | passes: 12 cycles on every port in 18 workload runs of both levels |
-| banned cells of the kit update | `scripts/banned_cells.tcl` | passes at the partition's ECO database (0 of 43 banned cells); not run at the top's, which was not finished |
+| banned cells of the kit update | `scripts/banned_cells.tcl` | passes at the partition's ECO database (0 of 43 banned cells, run 014); not run at the top's |
 
 The four-state run starts every register and SRAM row at X, except the
 SRAM clear's row counter, which has no reset by design and is given a
