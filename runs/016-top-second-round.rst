@@ -100,6 +100,46 @@ applicable.
      - 182.5 mW, 179.3 mW of it in the SRAMs
      -
 
+The kit update's ECO of the top
+-------------------------------
+
+The kit update's ECO of run 016's top was built by ``make
+cng_top-eco-final`` with ``THREADS=8`` at commit c507d20, on the
+partition's ECO views of run 014. A first attempt with the shared
+``flow/kit_eco.tcl`` ran the top's first-round wrappers again: it
+replaced all 34 tie cells, split three more clock leaves, and its second
+round stopped in legalization (DPL-0033), because it had sized up
+repeaters that the update's ECO must keep in place. The top now has its
+own kit script, ``flow/cng_top/kit_eco.tcl``, in two rounds. It swaps the
+banned cells and then repairs with the shared procedures only. Each
+segment of a planned repeater whose load sees more than 0.304 ns of slew
+at the update's capacitance takes a BUFx4f halfway along it, since the
+repeater itself cannot grow in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before repair (setup SS, hold FF)
+     - Edits
+     - After repair
+     - Routing
+   * - 1
+     - +27.9 ps, +9.3 ps
+     - 6 ``BUFx2_ASAP7_75t_SL`` to ``_L``, 13 segments split (0.305 to
+       0.326 ns before), 9 slew buffers, 4 hold buffers, 26 cells added
+     - +27.9 ps, +10.1 ps
+     - 683, 65, 25, 1, 1, 0 violations; 13 of 28,372 kept wires changed
+   * - 2
+     - +26.0 ps, +9.9 ps
+     - 2 hold buffers
+     - +26.0 ps, +10.1 ps
+     - 112, 13, 12, 1, 1, 0 violations; 0 of 28,483 kept wires changed
+
+Both routings stopped once on DRT-1231 at
+``u_hub.u_merge.gen_port[4].u_fifo.head[64]_reg/SE`` and passed on the
+second attempt.
+
 Still open, or not checked
 --------------------------
 
@@ -107,8 +147,35 @@ Still open, or not checked
   so sign-off does not judge them. After the second round
   ``u_port5/scan_in[2]`` still sees 0.327 ns at SS from a BUFx12f
   repeater. The partition's own sign-off assumed a BUFx2 driving cell.
-* The mutant draw passes at 93.3% with two survivors inside the partitions'
-  copies: ``armed_q`` inverted in partition 3's register handshake, and
-  bit 39 of a notification counter stuck at 0.
-* Routing stopped on DRT-1231 once in the second round, as in every ECO
-  routing of the top so far.
+* The mutant draw passes at 93.3% with two survivors inside the
+  partitions' copies.
+
+  - Bit 39 of ``u_port4.u_regs.u_notify_count`` stuck at 0 (mutant 14)
+    cannot be reached in simulation. The counter's proof fails on it
+    (``DONE (FAIL)``, assertion at ``stat_counter_props.sv:52``, step 1),
+    and CI now plants it as a second bad case of the proof (commit
+    9de7480).
+  - ``armed_q`` inverted in partition 3's register handshake (mutant 8)
+    was not caught. In the mutated netlist the inverted register also
+    feeds its own hold path, so the mutant delays each access by one core
+    cycle, which the interface manual's access window allows, and differs
+    otherwise only when a request is still seen high in the first cycle
+    after a core reset. Legal stimulus never does that: the ring node
+    drops its request during the core reset and claims nothing until its
+    own reset flag falls. All 11 bench runs pass on the mutant, and a
+    trial test with a core reset at each of 190 cycles of a register
+    write, each followed by an early request, passed on it too (52 s, not
+    kept). The mutant stays a survivor.
+* Every ECO routing of the top stopped once on DRT-1231 at the same pin
+  (``u_hub.u_merge.gen_port[4].u_fifo.head[64]_reg/SE``), even after its
+  net had been routed again in the round before. Its cause was not found,
+  and each stop costs about ten minutes.
+* Flat timing (``make signoff-checks``) fails in func at SS by 16.5 ps
+  from ``fb_ready`` into ``u_hub.u_merge.pop_full_q[4]_reg``. The port
+  passes through ``hold4461`` (HB4xp67, 102 ps) ahead of its port buffer,
+  and flat timing puts the port's reference on a partition register whose
+  clock arrives 111 ps after the hub's. At the top the same path passes.
+  The reason for a hold cell on an input whose minimum delay is 0 at the
+  mean clock arrival, ahead of a hub register clocked earlier than that
+  mean, was not found. The other own checks pass: SLVT share, partition
+  utilization, latency, scan flush and the four-state run.

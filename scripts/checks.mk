@@ -20,6 +20,8 @@ CHECKS_TOP_RUN := $(FLOW_BUILD)/signoff/cng_top_eco
 CHECKS_PORT_ODB := $(FLOW_BUILD)/cng_port_eco/final.odb
 CHECKS_TOP_ODB := $(FLOW_BUILD)/cng_top_eco/final.odb
 CHECKS_FLAT_ENV :=
+# the kit update's ECO places nothing anew, so its sizing figure is the signed partition's
+CHECKS_PORT_PLACED := $(FLOW_BUILD)/cng_port/placed.odb
 else
 CHECKS_OUT := $(CHECKS_BUILD)/final
 CHECKS_PORT_RUN := $(FLOW_BUILD)/signoff/cng_port
@@ -84,7 +86,7 @@ slvt-share:
 # partition utilization
 partition-utilization:
 	@mkdir -p $(CHECKS_OUT)
-	@ODB=$(CHECKS_PORT_ODB) openroad -no_init -exit -threads 1 $(CHECKS)/utilization.tcl \
+	@ODB=$(CHECKS_PORT_ODB) $(if $(CHECKS_PORT_PLACED),PLACED_ODB=$(CHECKS_PORT_PLACED)) openroad -no_init -exit -threads 1 $(CHECKS)/utilization.tcl \
 	  > $(CHECKS_OUT)/utilization.log 2>&1; \
 	status=$$?; grep -E "um2|UTILIZATION" $(CHECKS_OUT)/utilization.log; exit $$status
 
