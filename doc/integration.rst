@@ -338,33 +338,40 @@ Sign-off status
      - ``cng_port``
      - ``cng_port_eco``
      - ``cng_top``
+     - ``cng_top_eco``
      - Limit
    * - setup at SS
      - +28.9 ps
      - +11.7 ps
      - +37.6 ps
+     - +30.1 ps
      - 0
    * - hold at FF
      - +0.8 ps
      - +5.3 ps
      - +10.5 ps
+     - +10.3 ps
      - 0
    * - worst slew at SS
      - met
      - met
      - 0.305 ns
+     - 0.320 ns
      - 0.32 ns
    * - port-register skew at SS
      - 24.0 ps
      - 25.7 ps
+     - passes
      - passes
      - 47.1 ps
    * - static drop
      - 0.187%
      - 0.195%
      - 1.61% (VDD), 1.59% (VSS)
+     - 1.62% (VDD), 1.60% (VSS)
      - 0.5%, 2.0%
    * - latency, every port
+     - 12 cycles
      - 12 cycles
      - 12 cycles
      - 12 cycles
@@ -373,11 +380,14 @@ Sign-off status
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
+     - SIGNOFF PASS
      -
 
-The partition's figures are of run 014 and the top's of run 016. The top
-after the kit update is not yet signed off. The partition's views after
-the update are in ``build/cng_port_eco/views/``.
+The partition's figures are of run 014 and the top's of run 016. Flat
+timing across the hierarchy fails in func at SS by 16.5 ps before the
+update and by 25.5 ps after it, from ``fb_ready`` into the merge's full
+flags (run 016). The levels' views after the update are in
+``build/cng_port_eco/views/`` and ``build/handoff/``.
 
 Rebuilding
 ----------
@@ -409,4 +419,9 @@ name files need absolute paths, and ``THREADS=N`` sets the thread count.
    * - ``make bumps``
      - the bump sites for sign-off's drop analysis, from the top's grid
 
-``make signoff`` takes about seven hours on 12 threads (run 014, where the top's kit update ECO did not finish).
+``make signoff`` took about seven hours on 12 threads in run 014, where
+the top's kit update ECO did not finish, and has not been timed as a whole
+since. In run 016 the top's second ECO round took about an hour at 10
+threads, after 87 minutes for the first (run 015). The top's kit update
+ECO took about 110 minutes at 8 threads. Sign-off of a top level took 56
+minutes at ``-j 7`` and 46 minutes at ``-j 12``.

@@ -140,9 +140,26 @@ Both routings stopped once on DRT-1231 at
 ``u_hub.u_merge.gen_port[4].u_fifo.head[64]_reg/SE`` and passed on the
 second attempt.
 
+``signoff run signoff/cng_top_eco.toml -j 12 --record`` gave SIGNOFF PASS,
+30 checks. The frozen check found 28 cells added, 7 resized (the 6 swaps
+and one repair), none removed and none moved. Setup is +30.1 ps at SS,
+hold +10.3 ps at FF (+18.4 ps at TT), the clock-pin slew 46.0 ps at TT and
+the drop 1.62% on VDD and 1.60% on VSS. The worst slew is 0.3196 ns at SS
+on ``repeater_1481/A``, 0.4 ps under the limit. The round had read that pin
+under the 0.304 ns target, so it took no buffer. The cell area is
+4,956.2 um2, and the power 183.0 mW, an estimate of which the SRAMs take
+179.7 mW. The own checks after the update (``make signoff-checks ECO=1``)
+found no banned cell among the 43 at either level, 12 cycles of latency
+on every port, and a flat-timing miss of 25.5 ps on the same ``fb_ready``
+path.
+
 Still open, or not checked
 --------------------------
 
+* After the kit update, ``repeater_1481/A`` passes slew by 0.4 ps. The
+  round's own extraction read it under 0.304 ns, about 16 ps less than
+  sign-off. The cause of that gap, which the top before the update did
+  not show (336.9 ps on both), was not found.
 * Partition inputs carry no slew limit in the partition's Liberty views,
   so sign-off does not judge them. After the second round
   ``u_port5/scan_in[2]`` still sees 0.327 ns at SS from a BUFx12f

@@ -266,3 +266,14 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router, after the second round)
      - 4,953
      - 016-top-second-round
+   * - 016
+     - c507d20
+     - ``cng_top_eco``
+     - the kit update's ECO of run 016's top in two rounds, to GDS; sign-off in full: PASS
+     - +30.1 (sign-off)
+     - 0.0
+     - +10.3 (sign-off)
+     - not run (ECO)
+     - 0 (router, after the second round)
+     - 4,956
+     - 016-top-second-round

@@ -18,7 +18,8 @@ The top of run 016 after its two ECO rounds, drawn by `scripts/picture.tcl`
 
 Partition figures come from `signoff run` on the routed layout of run 014
 (built by `make` from commit 379b96d). Top figures come from run 016,
-built by `make` from commit 2ca2dc4 and signed in full (`--record`).
+built by `make` from commit 2ca2dc4, and after the kit update from commit
+c507d20, each signed in full (`--record`).
 All are at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV, the specification's uncertainty and extracted
 parasitics. Every figure that rests on the SRAM's typical-only Liberty
@@ -27,24 +28,26 @@ parasitics. Every figure that rests on the SRAM's typical-only Liberty
 | Target | Required | Before the kit update | After the kit update | Run |
 | --- | --- | --- | --- | --- |
 | Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014 |
-| Core clock, top | 1.0625 GHz, setup met at SS | +37.6 ps | not signed off | 016 |
-| Hold | met at every corner | partition +0.8 ps (014), top +10.5 ps (016) | partition +5.3 ps, top not signed off | 014, 016 |
-| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles (partition bench) | 014 |
+| Core clock, top | 1.0625 GHz, setup met at SS | +37.6 ps | +30.1 ps | 016 |
+| Hold | met at every corner | partition +0.8 ps (014), top +10.5 ps (016) | partition +5.3 ps, top +10.3 ps | 014, 016 |
+| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles on every port (bench and gate-level runs, both levels) | 014, 016 |
 | Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 014 |
 | Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
 | Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014 |
 | Plain top channels | at most 12 um | 6.30 um in each pair channel, 3.00 um between pairs, 3.50 um beside the hub, 4.78 um at the die edges, 3.9 and 4.2 um at the sides | unchanged | 015 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD (016) | partition 0.195%, top not signed off | 014, 016 |
-| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014), top 44.1 ps (016) | partition 49.6 ps, top not signed off | 014, 016 |
-| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (016) | partition 25.7 ps | 014, 016 |
-| Slew at SS | 0.32 ns (Liberty) | partition met (014), top 0.305 ns worst (016) | partition met, top not signed off | 014, 016 |
-| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (016) | partition clean, top not signed off | 014, 016 |
-| Banned cells of the kit update | none | 11 at the partition, 6 at the top | 0 at the partition; top not signed off | 014, 016 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD (016) | partition 0.195%, top 1.62% on VDD | 014, 016 |
+| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014), top 44.1 ps (016) | partition 49.6 ps, top 46.0 ps | 014, 016 |
+| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (016) | partition 25.7 ps; top passes | 014, 016 |
+| Slew at SS | 0.32 ns (Liberty) | partition met (014), top 0.305 ns worst (016) | partition met, top 0.320 ns worst (0.4 ps under the limit, `repeater_1481/A`) | 014, 016 |
+| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (016) | partition clean, top LVS clean, 0 router violations, DRC passes on 212 windows | 014, 016 |
+| Banned cells of the kit update | none | 11 at the partition, 6 at the top | 0 at both levels | 014, 016 |
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
 ## Status
 
-Not signed off as a whole: the top after the kit update and release 1.0 are open.
+Every level has SIGNOFF PASS, before and after the kit update. Flat timing
+across the hierarchy still fails on one input port, `make signoff` has not
+yet run from a clean checkout, and release 1.0 is not cut.
 
 - `cng_port`: SIGNOFF PASS (run 014), in both modes.
 - `cng_port_eco`, the partition after the kit update: SIGNOFF PASS
@@ -58,8 +61,12 @@ Not signed off as a whole: the top after the kit update and release 1.0 are open
   tie load its own tie cell and splits clock leaves wider than 45 um. The
   second extracts the result again, sizes up planned repeaters whose
   segment is too slow, and repairs slew, setup and hold on extracted wires.
-- `cng_top_eco`, the top after the kit update: not signed off. Its ECO
-  (`flow/cng_top/kit_eco.tcl`, commit c507d20) starts from run 016's top.
+- `cng_top_eco`, the top after the kit update: SIGNOFF PASS (run 016,
+  commit c507d20), with setup +30.1 ps at SS, hold +10.3 ps at FF, IR
+  drop 1.62%, no banned instance and no signed cell moved. Its ECO
+  (`flow/cng_top/kit_eco.tcl`) swapped 6 banned buffers and added 28
+  cells, 13 of them halfway along repeater segments that the update's
+  capacitance made too slow.
 
 Each miss stands in `signoff/pending` with its best figure and cause.
 
@@ -85,11 +92,11 @@ are from run 016 on the signed levels (`make signoff-checks` at commit
 | --- | --- | --- |
 | scan shift through every chain | `scripts/scan_flush.py` | passes: partition 4 chains (1910, 1910, 1908, 116 flops, run 014), top 4 chains through the hub and partitions 7 to 0 |
 | four-state reset run (Icarus) | `scripts/four_state.py` | passes |
-| flat timing across the hierarchy | `scripts/flat_timing.tcl` | fails: func setup -16.5 ps at SS from `fb_ready` through its 102 ps hold cell into the merge's full flags; func hold +0.8 ps at FF; shift passes |
+| flat timing across the hierarchy | `scripts/flat_timing.tcl` | fails: func setup -16.5 ps at SS from `fb_ready` through its 102 ps hold cell into the merge's full flags (-25.5 ps after the update); func hold +0.8 ps at FF (+4.7 ps); shift passes |
 | SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.0%, top 0.7%, whole block 1.0% |
 | partition utilization | `scripts/utilization.tcl` | passes: 53.7% at placement against 54% +-3 points; 59.6% final, with its growth by cause |
 | fixed latency on every run | `scripts/latency.tcl` | passes: 12 cycles on every port in 18 workload runs of both levels |
-| banned cells of the kit update | `scripts/banned_cells.tcl` | passes at the partition's ECO database (0 of 43 banned cells, run 014); not run at the top's |
+| banned cells of the kit update | `scripts/banned_cells.tcl` | passes: none of 43 banned cells at either level after the update (`ECO=1`) |
 
 The four-state run starts every register and SRAM row at X, except the
 SRAM clear's row counter, which has no reset by design and is given a
