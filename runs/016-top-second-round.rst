@@ -192,7 +192,13 @@ Still open, or not checked
   passes through ``hold4461`` (HB4xp67, 102 ps) ahead of its port buffer,
   and flat timing puts the port's reference on a partition register whose
   clock arrives 111 ps after the hub's. At the top the same path passes.
-  The reason for a hold cell on an input whose minimum delay is 0 at the
-  mean clock arrival, ahead of a hub register clocked earlier than that
-  mean, was not found. The other own checks pass: SLVT share, partition
-  utilization, latency, scan flush and the four-state run.
+  The hold cell is needed at the top: on sign-off's FF parasitics the
+  port's minimum delay of 0 stands at 203.2 ps, the mean arrival, and the
+  hub's merge registers are clocked at 244.9 ps behind the delay buffers
+  that balance the hub against the partitions. With ``hold4461`` (33.0 ps
+  at FF) the path to ``out_read_slot_q`` keeps 37.3 ps of hold before
+  uncertainty. A minimum input delay from the egress side's own clock to
+  output, or a smaller hold cell, would return most of the 102 ps at SS
+  to the flat budget. Neither was tried. The other own checks pass: SLVT
+  share, partition utilization, latency, scan flush and the four-state
+  run.
