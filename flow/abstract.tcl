@@ -10,10 +10,21 @@ read_db $build/final.odb
 set view_model 1
 set ::clock_tree_built 1
 read_constraints func
+# OpenROAD's extraction stays in the database until its SPEF is read back:
+# without that, these views held no wire at all, and the top balanced its hub
+# to a partition latency of 156 ps at SS, where the extracted layout gives
+# 253 ps (run 017).
+# The register latency must move once the wires are in, or the session stops.
+set ideal_latency [mean_clock_arrival core_clk]
 set_wire_parasitics
 extract_parasitics -ext_model_file [extraction_rules]
-
 file mkdir $build/views
+write_spef $build/views/$block_name.$corner.spef
+read_spef $build/views/$block_name.$corner.spef
+if {[mean_clock_arrival core_clk] == $ideal_latency} {
+  error "the views' parasitics are not annotated: core_clk latency stays at $ideal_latency ps"
+}
+
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $build/views/$block_name.$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$block_name.lef
