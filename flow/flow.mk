@@ -293,7 +293,10 @@ $(eval $(call kit_rules,cng_port))
 $(eval $(call kit_rules,cng_top))
 
 # the partition's views after the kit update, one corner per session
-$(cng_top_KIT_VIEWS) &: $(cng_port_KIT_BUILD)/final.odb $(KIT_FILES)
+$(cng_port_KIT_BUILD)/abstract.stamp: flow-always
+	$(call stamp,$(cng_port_KIT_BUILD)/final.odb $(KIT_FILES) $(FLOW)/abstract.tcl $(FLOW_LATE) $(cng_port_LATE_SETUP),)
+
+$(cng_top_KIT_VIEWS) &: $(cng_port_KIT_BUILD)/final.odb $(KIT_FILES) $(cng_port_KIT_BUILD)/abstract.stamp
 	for corner in slow fast typical; do \
 	  CORNER=$$corner $(cng_port_KIT_ENV) $(OPENROAD_RUN) $(FLOW)/abstract.tcl \
 	    > $(cng_port_KIT_BUILD)/abstract.$$corner.log 2>&1 || { tail -20 $(cng_port_KIT_BUILD)/abstract.$$corner.log; exit 1; }; \
