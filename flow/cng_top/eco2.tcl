@@ -21,7 +21,10 @@ proc upsize_slow_drivers {target_ps ladder} {
         set inst [$block findInst [get_full_name $cell]]
         if {$inst eq "NULL" || [$inst getPlacementStatus] ni {FIRM PLACED} || [$inst getName] in $sized} continue
         set at [lsearch -exact $ladder [[$inst getMaster] getName]]
-        if {$at < 0} continue
+        if {$at < 0} {
+          puts "eco: [$inst getName] ([[$inst getMaster] getName]) is on no step of the ladder, [get_full_name $pin] stays at [format %.1f $slew] ps"
+          continue
+        }
         if {$at == [llength $ladder] - 1} {
           puts "eco: [$inst getName] is the ladder's largest, [get_full_name $pin] stays at [format %.1f $slew] ps"
           continue
@@ -46,8 +49,11 @@ proc upsize_slow_drivers {target_ps ladder} {
 # gave the same slew as the round's to 0.1 ps on the two pins of run 015,
 # and the 5% covers the new wires of the sized cells, which move in
 # legalization and route again. Each step up costs area and loads the
-# segment before, so the target is not the repair's 15% margin.
+# segment before, so the target is not the repair's 15% margin. The ladder
+# starts at BUFx2, since a placement buffer can drive a planned segment too:
+# in run 017 place1202 (BUFx2) drove 74 um to repeater_1639, 0.438 ns at SS
+# in sign-off, and a ladder from BUFx4f passed it by without a word.
 proc eco_round2_prepare {} {
   upsize_slow_drivers [expr {0.95 * 320.0}] \
-    {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 }
