@@ -193,9 +193,11 @@ measured figures. Bench runs are named by their ``+test`` argument.
        reached only the output buffer.
      - low
      - The plan's merge paragraph says so. About 210 of the 443 ps left
-       are needed. Flat timing fails here by 16.5 ps at SS, behind a hold
-       cell of 102 ps on the port (run 016).
-     - top setup at SS on ``fb_ready`` passes, flat timing fails (run 016)
+       are needed. Flat timing failed here by 16.5 ps at SS in run 016,
+       because the partition's views held no wire and the hub was
+       balanced 61 ps ahead of the partitions; with the views' wires the
+       hub stands within 17 ps of them and flat timing passes (run 017).
+     - top setup at SS on ``fb_ready`` and flat timing pass (run 017)
    * - K1
      - A branch buffer drives four SRAM clock pins (100 fF), about ten
        gates and some 280 um of net, about 170 fF: an estimated 156 ps of
@@ -253,5 +255,8 @@ measured figures. Bench runs are named by their ``+test`` argument.
        4 little hold margin on hub-to-partition inputs.
      - low
      - Face-edge inputs arrive no earlier than 15 ps (C6). The top's
-       hold at FF on the partitions' views and flat timing judge it.
-     - top sign-off and flat timing (run 014)
+       hold at FF on the partitions' views and flat timing judge it. At
+       the top's clock tree stage of run 017, on views with their wires,
+       the hub stands 16.5 ps ahead of the partitions at FF and 6.8 ps
+       behind them at SS.
+     - top sign-off and flat timing (run 017)

@@ -140,11 +140,11 @@ of their face edges. The hub's registers are balanced to the partitions'
 mean register arrival.
 
 The insertion delays below were read at the top's clock tree stage of run
-010, with estimated wires and the timing views of run 009's routed
-partition. Each partition's own tree is the mean register arrival in the
-latency file of its view. Both will change when the levels are built again.
+017, with estimated wires at the top and the timing views of run 014's
+routed partition, extracted. Each partition's own tree is the mean register
+arrival in the latency file of its view.
 
-.. list-table:: Clock insertion delay (ps, run 010)
+.. list-table:: Clock insertion delay (ps, run 017)
    :header-rows: 1
 
    * - Clock, corner
@@ -153,29 +153,32 @@ latency file of its view. Both will change when the levels are built again.
      - Partition registers
      - Hub registers, mean (range)
    * - ``core_clk``, SS
-     - 204.4
-     - 227.0
-     - 431.4
-     - 443.5 (432.1 to 479.4)
+     - 203.0
+     - 252.6
+     - 455.6
+     - 462.5 (450.2 to 490.4)
    * - ``core_clk``, FF
-     - 141.5
-     - 134.7
-     - 276.2
-     - 269.2 (261.1 to 293.4)
+     - 140.5
+     - 155.5
+     - 296.0
+     - 279.5 (271.2 to 298.7)
    * - ``ring_clk``, SS
-     - 198.1
-     - 66.6
-     - 264.7
-     - 264.7 (261.0 to 270.9)
+     - 206.7
+     - 71.9
+     - 278.6
+     - 288.4 (286.7 to 292.1)
    * - ``ring_clk``, FF
-     - 134.8
-     - 39.8
-     - 174.6
-     - 161.9 (159.3 to 166.0)
+     - 139.2
+     - 47.9
+     - 187.1
+     - 174.1 (172.8 to 176.6)
 
-The partition's view at TT gives 168.2 ps for ``core_clk`` and 49.2 ps for
-``ring_clk``. At sign-off the worst clock-pin slew at TT is 54.7 ps in the
-partition (run 009) and 53.5 ps at the top (run 012), against 60 ps.
+The partition's view at TT gives 190.1 ps for ``core_clk`` and 56.1 ps for
+``ring_clk``. Sign-off, which drives the partition's clock pins by a
+``BUFx2_ASAP7_75t_R``, reads the partition's mean ``core_clk`` register
+arrival as 267.3 ps at SS, 199.8 ps at TT and 162.3 ps at FF (run 014). At
+sign-off the worst clock-pin slew at TT is 46.7 ps in the partition (run
+014) and 49.9 ps at the top (run 017), against 60 ps.
 
 Resets
 ------
@@ -275,8 +278,12 @@ Views
 The partition's views for the top are written from its final database by
 ``make cng_port-abstract``, one corner per OpenROAD session, so each
 Liberty view keeps its own clock-to-output. Each session extracts the
-routed wires with the kit's RC rules and writes a timing model
-``cng_port.<corner>.lib`` for slow, typical and fast. The slow session also
+routed wires with the kit's RC rules, writes them as SPEF and reads that
+back, and writes a timing model ``cng_port.<corner>.lib`` for slow,
+typical and fast. OpenROAD keeps an extraction in its database until the
+SPEF is read, so until run 017 the views held no wire: their ``core_clk``
+register latency was 156.4 ps at SS against 252.6 ps extracted. The
+session now stops if the latency does not move once the SPEF is in. The slow session also
 writes the abstract LEF. Each session writes a latency file
 ``cng_port.<corner>.latency`` with the mean register arrival of both clocks,
 from which the top's clock tree balances the hub. The views are written
@@ -343,50 +350,50 @@ Sign-off status
    * - setup at SS
      - +28.9 ps
      - +11.7 ps
-     - +37.6 ps
-     - +30.1 ps
+     - +40.8 ps
+     - not rebuilt
      - 0
    * - hold at FF
      - +0.8 ps
      - +5.3 ps
-     - +10.5 ps
-     - +10.3 ps
+     - +9.9 ps
+     - not rebuilt
      - 0
    * - worst slew at SS
      - met
      - met
-     - 0.305 ns
-     - 0.320 ns
+     - 0.304 ns
+     - not rebuilt
      - 0.32 ns
    * - port-register skew at SS
      - 24.0 ps
      - 25.7 ps
      - passes
-     - passes
+     - not rebuilt
      - 47.1 ps
    * - static drop
      - 0.187%
      - 0.195%
      - 1.61% (VDD), 1.59% (VSS)
-     - 1.62% (VDD), 1.60% (VSS)
+     - not rebuilt
      - 0.5%, 2.0%
    * - latency, every port
      - 12 cycles
      - 12 cycles
      - 12 cycles
-     - 12 cycles
+     - not rebuilt
      - at most 16, equal
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - open
      -
 
-The partition's figures are of run 014 and the top's of run 016. Flat
-timing across the hierarchy fails in func at SS by 16.5 ps before the
-update and by 25.5 ps after it, from ``fb_ready`` into the merge's full
-flags (run 016). The levels' views after the update are in
+The partition's figures are of run 014 and the top's of run 017. The
+top after the kit update is to be built again on run 017's top: its run
+016 sign-off stood on the earlier top and on the partition's views without
+wires. Flat timing across the hierarchy passes before the update (run 017: func setup +13.6 ps at SS, hold +0.8 ps at FF); after the update it was not run on a rebuilt top. The levels' views after the update are in
 ``build/cng_port_eco/views/`` and ``build/handoff/``.
 
 Rebuilding
@@ -421,7 +428,9 @@ name files need absolute paths, and ``THREADS=N`` sets the thread count.
 
 ``make signoff`` took about seven hours on 12 threads in run 014, where
 the top's kit update ECO did not finish, and has not been timed as a whole
-since. In run 016 the top's second ECO round took about an hour at 10
-threads, after 87 minutes for the first (run 015). The top's kit update
-ECO took about 110 minutes at 8 threads. Sign-off of a top level took 56
-minutes at ``-j 7`` and 46 minutes at ``-j 12``.
+since. From a clean checkout in run 017 the partition took 68 minutes to
+GDS and 16 minutes to sign off at 10 threads. The top took 219.5 minutes
+from its floorplan to GDS at 12 threads (run 017), about an hour and a half
+of it in the two ECO rounds. The top's kit update ECO took about 110
+minutes at 8 threads (run 016). Sign-off of a top level took 56 minutes at
+``-j 7`` and 46 minutes at ``-j 12``.

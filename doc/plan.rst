@@ -672,7 +672,9 @@ inputs. The mean register arrival is 267 ps at SS and no port register
 lies further than 24.0 ps from the port registers' mean at SS, sign-off's
 port-register skew, whose limit is 47.1 ps (run 014), against 353 ps and
 54.9 ps with the builder's own tree (run 012). The top's tree balances the hub to that
-mean, so a shorter partition tree also shortens the top's and the on-chip
+mean, which it reads from the latency files of the partition's extracted
+views (252.6 ps at SS and 155.5 ps at FF with the clock pin driven ideally,
+run 017), so a shorter partition tree also shortens the top's and the on-chip
 variation charged on it. The top's ``core_clk`` tree runs from the west
 edge to the centre of the hub, then as a balanced one-dimensional H-tree on
 M7 with nodes in the hub, in the channels between pairs and in the pair
@@ -706,7 +708,9 @@ Hold is repaired with these margins beyond the 8 ps of hold uncertainty.
      - flat timing references these ports to a partition register some
        40 ps later at FF than the hub register that the top's reference
        pin stands on (``fb_desc[28]``: -2.0 ps flat, +37.7 ps at the top,
-       run 014)
+       run 014). The cause was the partition's timing views, which held no
+       wire, so the hub was balanced to too short a partition tree (run
+       017); the margin stays until a run shows that it is not needed
 
 A single margin of 25 ps at the top put 8,551 hold buffers on the hub's
 own paths at the clock tree stage (run 014). With the margins above the

@@ -269,7 +269,7 @@ SRAM's typical-only Liberty is an estimate.
    * - 016
      - c507d20
      - ``cng_top_eco``
-     - the kit update's ECO of run 016's top in two rounds, to GDS; sign-off in full: PASS
+     - the kit update's ECO of run 016's top in two rounds, to GDS; sign-off in full: PASS, withdrawn in run 017 (the top it started from was balanced to partition views without wires)
      - +30.1 (sign-off)
      - 0.0
      - +10.3 (sign-off)
@@ -277,3 +277,36 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router, after the second round)
      - 4,956
      - 016-top-second-round
+   * - 017
+     - c1a8d57
+     - ``cng_port``
+     - clean checkout, ``make signoff`` with ``THREADS=10``: byte for byte run 014's partition, sign-off in full: PASS
+     - +28.9 (sign-off)
+     - 0.0
+     - +0.8 (sign-off)
+     - as run 014
+     - 0 (router)
+     - as run 014
+     - 017-partition-views
+   * - 017
+     - ebbc77c
+     - ``cng_top``
+     - rebuilt from its floorplan on the partition's views with their wires, to GDS; sign-off in full: FAIL on one slew pin (0.438 ns, ``repeater_1639/A``), not recorded
+     - +38.4 (second ECO round)
+     - 0.0
+     - +10.0 (second ECO round)
+     - 185 (global route)
+     - 0 (router, after the second round)
+     -
+     - 017-partition-views
+   * - 017
+     - dfe3292
+     - ``cng_top``
+     - the second ECO round again with the size-up ladder from BUFx2, to GDS; sign-off in full: SIGNOFF PASS
+     - +40.8 (sign-off)
+     - 0.0
+     - +9.9 (sign-off)
+     - 185 (global route)
+     - 0 (router, after the second round)
+     - 4,935
+     - 017-partition-views

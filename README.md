@@ -11,15 +11,19 @@ register ring controller and the round-robin merge of the feedback streams.
 
 ![cng_top after routing: eight partitions stacked north to south with the hub between partitions 3 and 4; top wires cross the partitions on M7](doc/images/cng_top_final.png)
 
-The top of run 016 after its two ECO rounds, drawn by `scripts/picture.tcl`
+The top of run 017 after its two ECO rounds, drawn by `scripts/picture.tcl`
 (`make pictures` draws both levels from their final databases).
 
 ## Targets
 
 Partition figures come from `signoff run` on the routed layout of run 014
-(built by `make` from commit 379b96d). Top figures come from run 016,
-built by `make` from commit 2ca2dc4, and after the kit update from commit
-c507d20, each signed in full (`--record`).
+(built by `make` from commit 379b96d, and again byte for byte from a clean
+checkout in run 017). Top figures come from run 017, built by `make` from
+commit ebbc77c on the partition's timing views with their wires, its
+second ECO round built again from commit dfe3292, and signed in full
+(`--record`). The top after the kit update has not been rebuilt on
+run 017's top: its run 016 figures stood on the earlier top and on views
+without wires, and are withdrawn.
 All are at SS (0.63 V, 100 C) for setup and
 FF for hold, with 5% OCV, the specification's uncertainty and extracted
 parasitics. Every figure that rests on the SRAM's typical-only Liberty
@@ -28,45 +32,50 @@ parasitics. Every figure that rests on the SRAM's typical-only Liberty
 | Target | Required | Before the kit update | After the kit update | Run |
 | --- | --- | --- | --- | --- |
 | Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014 |
-| Core clock, top | 1.0625 GHz, setup met at SS | +37.6 ps | +30.1 ps | 016 |
-| Hold | met at every corner | partition +0.8 ps (014), top +10.5 ps (016) | partition +5.3 ps, top +10.3 ps | 014, 016 |
-| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles on every port (bench and gate-level runs, both levels) | 014, 016 |
+| Core clock, top | 1.0625 GHz, setup met at SS | +40.8 ps | not rebuilt | 017 |
+| Hold | met at every corner | partition +0.8 ps (014), top +9.9 ps (017) | partition +5.3 ps, top not rebuilt | 014, 017 |
+| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles on every port (bench and gate-level runs, partition; top not rebuilt) | 014, 017 |
 | Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 014 |
 | Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
 | Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014 |
 | Plain top channels | at most 12 um | 6.30 um in each pair channel, 3.00 um between pairs, 3.50 um beside the hub, 4.78 um at the die edges, 3.9 and 4.2 um at the sides | unchanged | 015 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD (016) | partition 0.195%, top 1.62% on VDD | 014, 016 |
-| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014), top 44.1 ps (016) | partition 49.6 ps, top 46.0 ps | 014, 016 |
-| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (016) | partition 25.7 ps; top passes | 014, 016 |
-| Slew at SS | 0.32 ns (Liberty) | partition met (014), top 0.305 ns worst (016) | partition met, top 0.320 ns worst (0.4 ps under the limit, `repeater_1481/A`) | 014, 016 |
-| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (016) | partition clean, top LVS clean, 0 router violations, DRC passes on 212 windows | 014, 016 |
-| Banned cells of the kit update | none | 11 at the partition, 6 at the top | 0 at both levels | 014, 016 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD (017) | partition 0.195%, top not rebuilt | 014, 017 |
+| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014), top 49.9 ps (017) | partition 49.6 ps, top not rebuilt | 014, 017 |
+| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (017) | partition 25.7 ps; top not rebuilt | 014, 017 |
+| Slew at SS | 0.32 ns (Liberty) | partition met (014), top 0.304 ns worst (017) | partition met, top not rebuilt | 014, 017 |
+| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (017) | partition clean, top not rebuilt | 014, 017 |
+| Banned cells of the kit update | none | 11 at the partition, 6 at the top | 0 at the partition, top not rebuilt | 014, 017 |
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
 ## Status
 
-Every level has SIGNOFF PASS, before and after the kit update. Flat timing
-across the hierarchy still fails on one input port, `make signoff` has not
-yet run from a clean checkout, and release 1.0 is not cut.
+The partition is signed off before and after the kit update, and the top
+before it. The top after the kit update must be built again on run 017's
+top, `make signoff` from a clean checkout has signed the partition but not
+yet reached the top's sign-off, and release 1.0 is not cut.
 
-- `cng_port`: SIGNOFF PASS (run 014), in both modes.
+- `cng_port`: SIGNOFF PASS (run 014), in both modes. A clean checkout of
+  commit c1a8d57 rebuilt it byte for byte and signed it again (run 017).
 - `cng_port_eco`, the partition after the kit update: SIGNOFF PASS
   (run 014), with no banned instance, no start cell moved and the
   latency of 12 cycles confirmed by the bench and gate-level runs.
-- `cng_top`: SIGNOFF PASS (run 016), with setup +37.6 ps at SS, hold
-  +10.5 ps at FF, a worst slew of 0.305 ns, IR drop 1.61%, 0 router
-  violations, LVS and DRC clean, and every function check passing. Its ECO
-  stage now has two rounds. The first gives the nets at the router's last
-  violations straight guides along M7, fences its new cells, gives each
-  tie load its own tie cell and splits clock leaves wider than 45 um. The
-  second extracts the result again, sizes up planned repeaters whose
+- `cng_top`: SIGNOFF PASS (run 017), with setup +40.8 ps at SS, hold
+  +9.9 ps at FF, a worst slew of 0.304 ns, IR drop 1.61%, LVS clean, 0
+  router violations and DRC passing on the deck's 212 sampled windows of
+  1,056.
+  It was rebuilt because the partition's timing views had held no wire
+  (`flow/abstract.tcl` did not read its extraction back): the top had
+  balanced its hub to a partition tree of 156 ps at SS, where the
+  extracted tree is 253 ps, and flat timing found the hub 61 ps early.
+  Its ECO stage has two rounds. The first gives the nets at the router's
+  last violations straight guides along M7, fences its new cells, gives
+  each tie load its own tie cell and splits clock leaves wider than 45 um.
+  The second extracts the result again, sizes up planned repeaters whose
   segment is too slow, and repairs slew, setup and hold on extracted wires.
-- `cng_top_eco`, the top after the kit update: SIGNOFF PASS (run 016,
-  commit c507d20), with setup +30.1 ps at SS, hold +10.3 ps at FF, IR
-  drop 1.62%, no banned instance and no signed cell moved. Its ECO
-  (`flow/cng_top/kit_eco.tcl`) swapped 6 banned buffers and added 28
-  cells, 13 of them halfway along repeater segments that the update's
-  capacitance made too slow.
+- `cng_top_eco`, the top after the kit update: open. Its SIGNOFF PASS of
+  run 016 stood on run 016's top and on the wireless views, and is
+  withdrawn. The kit ECO (`flow/cng_top/kit_eco.tcl`, about two hours) and
+  its sign-off must run again on run 017's top.
 
 Each miss stands in `signoff/pending` with its best figure and cause.
 
@@ -85,18 +94,19 @@ at the top.
 
 The project's own checks run in `make signoff` after the sign-off runs,
 and again on the ECO levels with the banned-cell count (`ECO=1`). Figures
-are from run 016 on the signed levels (`make signoff-checks` at commit
-2ca2dc4 for the top, run 014's partition):
+are from run 017 on the signed levels (`make signoff-checks` on the top of
+commit dfe3292 and run 014's partition); the checks after the kit update
+wait for the top's kit ECO to be built again:
 
 | Check | Script | Result |
 | --- | --- | --- |
-| scan shift through every chain | `scripts/scan_flush.py` | passes: partition 4 chains (1910, 1910, 1908, 116 flops, run 014), top 4 chains through the hub and partitions 7 to 0 |
+| scan shift through every chain | `scripts/scan_flush.py` | passes: partition 4 chains (1910, 1910, 1908, 116 flops, run 014), top 4 chains through the hub and partitions 7 to 0 (run 017) |
 | four-state reset run (Icarus) | `scripts/four_state.py` | passes |
-| flat timing across the hierarchy | `scripts/flat_timing.tcl` | fails: func setup -16.5 ps at SS from `fb_ready` through its 102 ps hold cell into the merge's full flags (-25.5 ps after the update); func hold +0.8 ps at FF (+4.7 ps); shift passes |
+| flat timing across the hierarchy | `scripts/flat_timing.tcl` | passes: func setup +13.6 ps at SS (merge read slot to `fb_desc[10]`), hold +0.8 ps at FF (inside partition 6); shift passes (run 017); after the kit update not run on a rebuilt top |
 | SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.0%, top 0.7%, whole block 1.0% |
 | partition utilization | `scripts/utilization.tcl` | passes: 53.7% at placement against 54% +-3 points; 59.6% final, with its growth by cause |
 | fixed latency on every run | `scripts/latency.tcl` | passes: 12 cycles on every port in 18 workload runs of both levels |
-| banned cells of the kit update | `scripts/banned_cells.tcl` | passes: none of 43 banned cells at either level after the update (`ECO=1`) |
+| banned cells of the kit update | `scripts/banned_cells.tcl` | partition: none of 43 banned cells after the update (run 014); top: not run on a rebuilt kit ECO (6 banned buffers before the update, run 017) |
 
 The four-state run starts every register and SRAM row at X, except the
 SRAM clear's row counter, which has no reset by design and is given a
