@@ -4,7 +4,9 @@ Run 017: the partition's timing views with their wires, and the top rebuilt on t
 The partition is run 014's (commit 379b96d), unchanged. Its views were
 written again by commit ebbc77c, and the top was rebuilt on them by
 ``make cng_top-final`` with ``THREADS=12`` from that commit (commit
-c1a8d57 changes only the rule of the views after the kit update).
+c1a8d57 changes only the rule of the views after the kit update). Its
+second ECO round was built again from commit dfe3292, and that top is the
+one signed off.
 
 Cause
 -----
