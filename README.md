@@ -70,8 +70,9 @@ yet reached the top's sign-off, and release 1.0 is not cut.
   Its ECO stage has two rounds. The first gives the nets at the router's
   last violations straight guides along M7, fences its new cells, gives
   each tie load its own tie cell and splits clock leaves wider than 45 um.
-  The second extracts the result again, sizes up planned repeaters whose
-  segment is too slow, and repairs slew, setup and hold on extracted wires.
+  The second extracts the result again, sizes up each buffer (BUFx2 to
+  BUFx12f) whose load sees more than 0.304 ns, and repairs slew, setup and
+  hold on extracted wires.
 - `cng_top_eco`, the top after the kit update: open. Its SIGNOFF PASS of
   run 016 stood on run 016's top and on the wireless views, and is
   withdrawn. The kit ECO (`flow/cng_top/kit_eco.tcl`, about two hours) and
