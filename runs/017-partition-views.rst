@@ -271,8 +271,8 @@ equal to run 014's at every stage (``synth.v``, ``floorplan.odb`` through
 date fields of their structure records (1,192 bytes).
 
 The same make run went on to the top at ``THREADS=10``. Its floorplan,
-placement, clock tree and global route came out equal to the first build's
-above (SHA-256), though that build ran at 12 threads. It was stopped during
+placement, clock tree, global route and detailed route came out equal to
+the first build's above (SHA-256), though that build ran at 12 threads. It was stopped during
 the top's sign-off, to give that run the cores, and resumed after it; a
 run ends with the machine's session, so the rest of the clean checkout's
 ``make signoff`` (the top's detailed routing onwards, the kit update's
