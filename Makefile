@@ -4,7 +4,6 @@ THREADS ?= 4
 
 include flow/flow.mk
 
-SIGNOFF_RUN = signoff run -j $(THREADS)
 
 help:
 	@echo "make ci          the landing suite (the README's test command)"
@@ -50,17 +49,14 @@ bumps-test: $(cng_top_BUILD)/floorplan.odb
 	grep -q "lands on [0-2] VDD straps" $$log || { echo "bumps-test: failed for another reason"; tail -5 $$log; exit 1; }; \
 	echo "bumps-test: $$(grep -o 'pad at .* straps' $$log | head -1)"
 
-# Every level from its RTL to GDS, then sign-off and the own checks. A
-# failing step stops nothing after it, and fails the target at the end.
-# The kit update's ECO follows on the signed databases, the partition first.
+# Every level from its RTL to GDS, then sign-off and the own checks. The
+# partition is built first; then scripts/signoff_lanes.sh runs the rest in
+# two lanes of THREADS threads each (the top's build beside the partition's
+# sign-off and kit ECO, then the top's kit ECO beside the sign-offs and own
+# checks). A failing step stops nothing that does not read it, and fails the
+# target at the end. The kit update's ECO follows on the signed databases,
+# the partition first.
 signoff: cng_port-final
-	@status=0; \
-	$(SIGNOFF_RUN) signoff/cng_port.toml || status=1; \
-	{ $(MAKE) cng_top-final && $(SIGNOFF_RUN) signoff/cng_top.toml; } || status=1; \
-	$(MAKE) signoff-checks || status=1; \
-	{ $(MAKE) cng_port-eco-final && $(SIGNOFF_RUN) signoff/cng_port_eco.toml; } || status=1; \
-	{ $(MAKE) cng_top-eco-final && $(SIGNOFF_RUN) signoff/cng_top_eco.toml; } || status=1; \
-	$(MAKE) signoff-checks ECO=1 || status=1; \
-	exit $$status
+	@THREADS=$(THREADS) MAKE="$(MAKE)" scripts/signoff_lanes.sh
 
 .PHONY: bumps bumps-test signoff

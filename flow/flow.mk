@@ -34,10 +34,12 @@ design_files = $(addprefix $(FLOW_PROJECT)/,$(shell $(FLOW_PYTHON) -c 'import js
 
 # A stage reruns when the content of its inputs changes. Each stamp holds one
 # hash of the inputs and is rewritten only when that hash moves.
+# Two makes may judge the same stamp at once (the lanes of make signoff), so
+# each writes its own temporary file and replaces the stamp in one move.
 define stamp
-	@mkdir -p $(dir $@)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(dir $@); new=$@.new.$$$$; \
+	{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FLOW_COMMON := $(FLOW)/lib.tcl $(FLOW)/scan.tcl $(FLOW_PROJECT)/constraints/cng_common.sdc
