@@ -251,7 +251,7 @@ $(1)_KIT_BUILD := $$(FLOW_BUILD)/$(1)_eco
 $(1)_KIT_ENV = BLOCK=$(1) BUILD=$$($(1)_KIT_BUILD) KIT=$$(KIT_DIR)
 
 $$($(1)_KIT_BUILD)/eco.stamp: flow-always
-	$$(call stamp,$$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_SCRIPT) $$(FLOW)/kit_swap.tcl \
+	$$(call stamp,$$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_SCRIPT) $$(wildcard $$(FLOW)/$(1)/eco2.tcl) $$(FLOW)/kit_swap.tcl \
 	  $$(FLOW)/eco.tcl $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP) $$($(1)_ECO),)
 
 $$($(1)_KIT_BUILD)/$$(if $$($(1)_ECO_ROUND2),eco1,routed).odb: $$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_BUILD)/eco.stamp
@@ -267,7 +267,7 @@ $$($(1)_KIT_BUILD)/$$(if $$($(1)_ECO_ROUND2),eco1,routed).odb: $$($(1)_BUILD)/fi
 # top's own kit script.
 ifneq ($$($(1)_ECO_ROUND2),)
 $$($(1)_KIT_BUILD)/eco2.stamp: flow-always
-	$$(call stamp,$$($(1)_KIT_BUILD)/eco1.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/kit_swap.tcl $$($(1)_KIT_SCRIPT) $$(FLOW)/extract.tcl \
+	$$(call stamp,$$($(1)_KIT_BUILD)/eco1.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/kit_swap.tcl $$($(1)_KIT_SCRIPT) $$(wildcard $$(FLOW)/$(1)/eco2.tcl) $$(FLOW)/extract.tcl \
 	  $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
 
 $$($(1)_KIT_BUILD)/routed.odb: $$($(1)_KIT_BUILD)/eco1.odb $$($(1)_KIT_BUILD)/eco2.stamp

@@ -13,6 +13,7 @@ source $flow_dir/kit_swap.tcl
 source $flow_dir/$block_name/setup.tcl
 source $flow_dir/$block_name/backend.tcl
 source $flow_dir/$block_name/eco.tcl
+source $flow_dir/$block_name/eco2.tcl
 source $flow_dir/eco.tcl
 rename eco_close eco_close_shared
 proc eco_close {args} {
@@ -50,6 +51,26 @@ proc split_slow_segments {target_ps cell} {
   puts "eco: $count slow segments split"
 }
 
+# A placement buffer whose load is slow takes the next size of the second
+# round's ladder (flow/cng_top/eco2.tcl), as before the update: in run 017
+# repair_design left place1202 (BUFx2) at 0.438 ns on a 74 um wire, which
+# sign-off found. The planned repeaters are held LOCKED meanwhile, since
+# they keep size and place (their segments are split above). It runs after
+# the repair, so that a size that no longer fits goes back in eco_close.
+proc upsize_slow_placed_drivers {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  eco_round2_prepare
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 set round $::env(ROUND)
 if {$round == 1} {
   eco_open $::env(SIGNED) $build/signed.spef
@@ -65,6 +86,7 @@ if {$round == 1} {
 # 95% of the libraries' max_transition of 0.32 ns
 split_slow_segments [expr {0.95 * 320.0}] BUFx4f_ASAP7_75t_L
 eco_repair 1
+upsize_slow_placed_drivers
 eco_close 1
 
 report_stage kit$round
