@@ -159,7 +159,12 @@ by side; the suite took 13 minutes on this machine. It ends with a line
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
 `signoff run` at both levels and the project's own checks, then the kit
-update's ECO at both levels with its own sign-off runs and checks. It runs
-outside CI. `make handoff` writes each level's database, GDS, LEF,
+update's ECO at both levels with its own sign-off runs and checks. After
+the partition, `scripts/signoff_lanes.sh` runs the rest in two lanes of
+`THREADS` threads each: the top's build beside the partition's sign-off
+and kit ECO, then the top's kit ECO beside the other sign-offs and the
+own checks, and last the top's sign-off after the update with both lanes'
+threads. Each step prints a `SIGNOFF STEP` line, and the target fails
+naming every step that failed or could not run. It runs outside CI. `make handoff` writes each level's database, GDS, LEF,
 Liberty, netlist, SPEF and SDC, before and after the kit update, into
 `build/handoff/`. `build/` may be a link to a cache folder.
