@@ -329,11 +329,21 @@ from ``build/cng_port_eco/views/`` and has a script of its own
 It does not split tie nets or clock leaves, which would remove or move
 signed cells. At the update's capacitance some segments between planned
 repeaters exceed 0.304 ns of slew at SS, and since a repeater cannot grow
-in place, each such segment takes a new buffer halfway along it. Each level has its own sign-off
+in place, each such segment takes a new buffer halfway along it. After
+the repair each placement buffer whose load still sees more than 0.304
+ns takes the next size of the ladder BUFx2 to BUFx12f where it fits.
+Neither round reads slew after its own routing, which left one pin over
+the limit in run 018. Each level has its own sign-off
 configuration (``signoff/cng_port_eco.toml``, ``signoff/cng_top_eco.toml``)
 with the same limits, the kit's extraction rules at every corner and a
 frozen table that holds the ports, logic, outline, pins, pin order and
 placement of the signed database.
+
+In run 018 the ECO changed the partition by 54 added and 11 resized
+cells (the 11 banned cells among them) and the top by 44 added and 12
+resized cells (its 6 banned buffers among them, 25 planned segments split
+and 6 placement buffers sized up); at neither level did a cell of the signed
+database move or go (sign-off's frozen check).
 
 Sign-off status
 ---------------
@@ -351,49 +361,53 @@ Sign-off status
      - +28.9 ps
      - +11.7 ps
      - +40.8 ps
-     - not rebuilt
+     - +36.6 ps
      - 0
    * - hold at FF
      - +0.8 ps
      - +5.3 ps
      - +9.9 ps
-     - not rebuilt
+     - +10.7 ps
      - 0
    * - worst slew at SS
      - met
      - met
      - 0.304 ns
-     - not rebuilt
+     - 0.3224 ns at ``repeater_1491/A`` (over)
      - 0.32 ns
    * - port-register skew at SS
      - 24.0 ps
      - 25.7 ps
      - passes
-     - not rebuilt
+     - passes
      - 47.1 ps
    * - static drop
      - 0.187%
      - 0.195%
      - 1.61% (VDD), 1.59% (VSS)
-     - not rebuilt
+     - 1.62% (VDD), 1.60% (VSS)
      - 0.5%, 2.0%
    * - latency, every port
      - 12 cycles
      - 12 cycles
      - 12 cycles
-     - not rebuilt
+     - 12 cycles
      - at most 16, equal
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - open
+     - SIGNOFF FAIL, one slew pin (pending)
      -
 
-The partition's figures are of run 014 and the top's of run 017. The
-top after the kit update is to be built again on run 017's top: its run
-016 sign-off stood on the earlier top and on the partition's views without
-wires. Flat timing across the hierarchy passes before the update (run 017: func setup +13.6 ps at SS, hold +0.8 ps at FF); after the update it was not run on a rebuilt top. The levels' views after the update are in
+The partition's figures are of run 014 and the top's of run 017; run 018
+rebuilt both from a clean checkout byte for byte and signed them again,
+and built the top after the kit update for the first time on run 017's
+top and ran its sign-off. That sign-off fails on one slew pin, 2.4 ps over the
+limit (see ``signoff/pending``); its other figures are those above. Flat
+timing across the hierarchy passes before the update (func setup
++13.6 ps at SS, hold +0.8 ps at FF) and after it (+10.2 ps, +5.3 ps), in
+run 018. The levels' views after the update are in
 ``build/cng_port_eco/views/`` and ``build/handoff/``.
 
 Rebuilding
@@ -417,7 +431,8 @@ name files need absolute paths, and ``THREADS=N`` sets the thread count.
      - the top on the partition's views, through its ECO stage, to GDS
    * - ``make signoff``
      - every level from a clean checkout, ``signoff run`` at both levels,
-       then the project's own checks
+       the project's own checks, then the kit update's ECO at both levels
+       with its sign-off runs and own checks
    * - ``make signoff-checks``
      - the own checks alone: flat timing, SLVT share, partition
        utilization, latency, scan flush and the four-state run
@@ -426,11 +441,13 @@ name files need absolute paths, and ``THREADS=N`` sets the thread count.
    * - ``make bumps``
      - the bump sites for sign-off's drop analysis, from the top's grid
 
-``make signoff`` took about seven hours on 12 threads in run 014, where
-the top's kit update ECO did not finish, and has not been timed as a whole
-since. From a clean checkout in run 017 the partition took 68 minutes to
-GDS and 16 minutes to sign off at 10 threads. The top took 219.5 minutes
-from its floorplan to GDS at 12 threads (run 017), about an hour and a half
-of it in the two ECO rounds. The top's kit update ECO took about 110
-minutes at 8 threads (run 016). Sign-off of a top level took 56 minutes at
-``-j 7`` and 46 minutes at ``-j 12``.
+``make signoff`` builds the partition first and then runs the rest in two
+lanes of ``THREADS`` threads each (``scripts/signoff_lanes.sh``). In run
+018, from a clean checkout, the partition took 68 minutes to GDS at 10
+threads and the top 219.5 minutes from its floorplan to GDS at 12 threads
+in run 017 (the same databases, byte for byte), about an hour and a half
+of it in the two ECO rounds. With two lanes of 7 threads, beside other
+sign-off runs, the partition's sign-off took 20 minutes, its kit ECO 14
+minutes and that sign-off 28 minutes, the top's sign-off 78 minutes and
+the top's kit ECO 110 minutes. Sign-off of a top level took 46 minutes at
+``-j 12`` on an otherwise idle machine (run 017).

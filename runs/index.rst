@@ -310,3 +310,47 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router, after the second round)
      - 4,935
      - 017-partition-views
+   * - 018
+     - c1a8d57 to 82f20b5
+     - ``cng_port``
+     - clean checkout, ``make signoff``: byte for byte run 014's partition; sign-off in full: SIGNOFF PASS (29 checks, the lock compared), and with ``--release``: SIGNOFF PASS
+     - +28.9 (sign-off)
+     - 0.0
+     - +0.8 (sign-off)
+     - as run 014
+     - 0 (router)
+     - 4,872
+     - 018-clean-checkout
+   * - 018
+     - c1a8d57 to 82f20b5
+     - ``cng_top``
+     - clean checkout, ``make signoff``: byte for byte run 017's signed top; sign-off in full: SIGNOFF PASS (30 checks), and with ``--release``: SIGNOFF PASS
+     - +40.8 (sign-off)
+     - 0.0
+     - +9.9 (sign-off)
+     - 185 (global route)
+     - 0 (router)
+     - 4,935
+     - 018-clean-checkout
+   * - 018
+     - 82f20b5
+     - ``cng_port_eco``
+     - clean checkout, ``make signoff``: byte for byte run 014's kit ECO; sign-off in full: SIGNOFF PASS (30 checks)
+     - +11.7 (sign-off)
+     - 0.0
+     - +5.3 (sign-off)
+     - as run 014
+     - 0 (router)
+     - 4,878
+     - 018-clean-checkout
+   * - 018
+     - 82f20b5
+     - ``cng_top_eco``
+     - clean checkout, ``make signoff``: the kit update's ECO, first built on run 017's top, two rounds, to GDS; sign-off in full: SIGNOFF FAIL, one slew pin 0.3224 ns at SS (``repeater_1491/A``), and two record checks since mended
+     - +36.6 (sign-off)
+     - 0.0
+     - +10.7 (sign-off)
+     - 185 (global route, run 017)
+     - 0 (router, after the second round)
+     - 4,940
+     - 018-clean-checkout

@@ -16,53 +16,59 @@ The top of run 017 after its two ECO rounds, drawn by `scripts/picture.tcl`
 
 ## Targets
 
-Partition figures come from `signoff run` on the routed layout of run 014
-(built by `make` from commit 379b96d, and again byte for byte from a clean
-checkout in run 017). Top figures come from run 017, built by `make` from
-commit ebbc77c on the partition's timing views with their wires, its
-second ECO round built again from commit dfe3292, and signed in full
-(`--record`). The top after the kit update has not been rebuilt on
-run 017's top: its run 016 figures stood on the earlier top and on views
-without wires, and are withdrawn.
-All are at SS (0.63 V, 100 C) for setup and
-FF for hold, with 5% OCV, the specification's uncertainty and extracted
-parasitics. Every figure that rests on the SRAM's typical-only Liberty
-(SRAM paths, power, drop) is an estimate. Runs are listed in `runs/`.
+Release 1.0 is not cut: the top after the kit update misses one slew pin.
+
+Figures come from run 018, `make signoff` from a clean checkout (started
+at commit c1a8d57 with an empty build folder and carried to commit
+82f20b5 by make, whose stages are rebuilt only when their inputs'
+content changes). Its partition is byte for byte run 014's and its top
+byte for byte run 017's signed top, so those runs' figures stand and are
+named with them. The top after the kit update was built for the first
+time on run 017's top in run 018. All are at SS (0.63 V, 100 C) for setup
+and FF for hold, with 5% OCV, the specification's uncertainty and
+extracted parasitics. Every figure that rests on the SRAM's typical-only
+Liberty (SRAM paths, power, drop) is an estimate. Runs are listed in
+`runs/`.
 
 | Target | Required | Before the kit update | After the kit update | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014 |
-| Core clock, top | 1.0625 GHz, setup met at SS | +40.8 ps | not rebuilt | 017 |
-| Hold | met at every corner | partition +0.8 ps (014), top +9.9 ps (017) | partition +5.3 ps, top not rebuilt | 014, 017 |
-| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles on every port (bench and gate-level runs, partition; top not rebuilt) | 014, 017 |
+| Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014, 018 |
+| Core clock, top | 1.0625 GHz, setup met at SS | +40.8 ps | +36.6 ps | 017, 018 |
+| Hold | met at every corner | partition +0.8 ps (014), top +9.9 ps (017) | partition +5.3 ps (014), top +10.7 ps (018) | 014, 017, 018 |
+| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles on every port (bench and gate-level runs, both levels) | 014, 017, 018 |
 | Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 014 |
 | Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
 | Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014 |
 | Plain top channels | at most 12 um | 6.30 um in each pair channel, 3.00 um between pairs, 3.50 um beside the hub, 4.78 um at the die edges, 3.9 and 4.2 um at the sides | unchanged | 015 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD (017) | partition 0.195%, top not rebuilt | 014, 017 |
-| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014), top 49.9 ps (017) | partition 49.6 ps, top not rebuilt | 014, 017 |
-| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (017) | partition 25.7 ps; top not rebuilt | 014, 017 |
-| Slew at SS | 0.32 ns (Liberty) | partition met (014), top 0.304 ns worst (017) | partition met, top not rebuilt | 014, 017 |
-| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (017) | partition clean, top not rebuilt | 014, 017 |
-| Banned cells of the kit update | none | 11 at the partition, 6 at the top | 0 at the partition, top not rebuilt | 014, 017 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD (017) | partition 0.195% (014), top 1.62% on VDD (018) | 014, 017, 018 |
+| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014), top 49.9 ps (017) | partition 49.6 ps (014), top 52.6 ps (018) | 014, 017, 018 |
+| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (017) | partition 25.7 ps (014); top passes (018) | 014, 017, 018 |
+| Slew at SS | 0.32 ns (Liberty) | partition met (014), top 0.304 ns worst (017) | partition met (014); top misses on one pin, 0.3224 ns at `repeater_1491/A` (018, pending) | 014, 017, 018 |
+| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (017) | partition clean (014); top LVS clean, 0 router violations, DRC passes on 212 sampled windows (018) | 014, 017, 018 |
+| Banned cells of the kit update | none | 11 at the partition, 6 at the top | none at either level or over the whole block (018) | 014, 017, 018 |
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
 ## Status
 
-The partition is signed off before and after the kit update, and the top
-before it. The top after the kit update must be built again on run 017's
-top, `make signoff` from a clean checkout has signed the partition but not
-yet reached the top's sign-off, and release 1.0 is not cut.
+Signed off from a clean checkout (run 018): the partition before and
+after the kit update, and the top before it. Not signed off:
+the top after the kit update (`cng_top_eco`), whose sign-off fails on one
+slew pin by 2.4 ps; release 1.0 waits for it.
 
-- `cng_port`: SIGNOFF PASS (run 014), in both modes. A clean checkout of
-  commit c1a8d57 rebuilt it byte for byte and signed it again (run 017).
+- `cng_port`: SIGNOFF PASS (run 014), in both modes. Run 018 rebuilt it
+  byte for byte from a clean checkout and signed it again in full and
+  with `--release` (SIGNOFF PASS, 29 checks each).
 - `cng_port_eco`, the partition after the kit update: SIGNOFF PASS
-  (run 014), with no banned instance, no start cell moved and the
-  latency of 12 cycles confirmed by the bench and gate-level runs.
+  (run 014; run 018 rebuilt it byte for byte and signed it again in full
+  and with `--release`, 30 checks each), with no banned instance, no
+  start cell moved and the latency of 12 cycles confirmed by the bench
+  and gate-level runs.
 - `cng_top`: SIGNOFF PASS (run 017), with setup +40.8 ps at SS, hold
   +9.9 ps at FF, a worst slew of 0.304 ns, IR drop 1.61%, LVS clean, 0
   router violations and DRC passing on the deck's 212 sampled windows of
-  1,056.
+  1,056. Run 018 rebuilt it byte for byte from a clean checkout and
+  signed it again in full and with `--release` (SIGNOFF PASS, 30 checks
+  each).
   It was rebuilt because the partition's timing views had held no wire
   (`flow/abstract.tcl` did not read its extraction back): the top had
   balanced its hub to a partition tree of 156 ps at SS, where the
@@ -73,10 +79,20 @@ yet reached the top's sign-off, and release 1.0 is not cut.
   The second extracts the result again, sizes up each buffer (BUFx2 to
   BUFx12f) whose load sees more than 0.304 ns, and repairs slew, setup and
   hold on extracted wires.
-- `cng_top_eco`, the top after the kit update: open. Its SIGNOFF PASS of
-  run 016 stood on run 016's top and on the wireless views, and is
-  withdrawn. The kit ECO (`flow/cng_top/kit_eco.tcl`, about two hours) and
-  its sign-off must run again on run 017's top.
+- `cng_top_eco`, the top after the kit update: SIGNOFF FAIL (run 018),
+  on one pin: `repeater_1491/A` sees 0.3224 ns of slew at SS against
+  0.32 ns. Its setup is +36.6 ps at SS, hold +10.7 ps at FF, the drop
+  1.62% on VDD, LVS clean, 0 router violations, DRC passing on the
+  deck's 212 sampled windows, and the frozen check finds 44 cells added,
+  12 resized and none moved or removed. The run also failed the frozen
+  check on a stale pending row (removed since) and the record check on
+  the count of changed cells, which run 016 had recorded as 35. The
+  segment into that pin read 290.8 ps before the kit ECO's second round;
+  that round sized up `repeater_1626`, whose net was routed again beside
+  the segment and added 3.7 fF of coupling. No round checks slew after
+  its own routing. The cure, a last round that repairs on the routed
+  database's extraction before a final routing, is not built yet. The
+  item stands in `signoff/pending`.
 
 Each miss stands in `signoff/pending` with its best figure and cause.
 
@@ -95,19 +111,18 @@ at the top.
 
 The project's own checks run in `make signoff` after the sign-off runs,
 and again on the ECO levels with the banned-cell count (`ECO=1`). Figures
-are from run 017 on the signed levels (`make signoff-checks` on the top of
-commit dfe3292 and run 014's partition); the checks after the kit update
-wait for the top's kit ECO to be built again:
+are from run 018 (`make signoff` from a clean checkout), which gave the
+same figures as run 017 before the kit update:
 
 | Check | Script | Result |
 | --- | --- | --- |
-| scan shift through every chain | `scripts/scan_flush.py` | passes: partition 4 chains (1910, 1910, 1908, 116 flops, run 014), top 4 chains through the hub and partitions 7 to 0 (run 017) |
+| scan shift through every chain | `scripts/scan_flush.py` | passes before and after the update: partition 4 chains (1910, 1910, 1908, 116 flops), top 4 chains through the hub and partitions 7 to 0 |
 | four-state reset run (Icarus) | `scripts/four_state.py` | passes |
-| flat timing across the hierarchy | `scripts/flat_timing.tcl` | passes: func setup +13.6 ps at SS (merge read slot to `fb_desc[10]`), hold +0.8 ps at FF (inside partition 6); shift passes (run 017); after the kit update not run on a rebuilt top |
-| SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.0%, top 0.7%, whole block 1.0% |
+| flat timing across the hierarchy | `scripts/flat_timing.tcl` | passes before the update: func setup +13.6 ps at SS (merge read slot to `fb_desc[10]`), hold +0.8 ps at FF (inside partition 6); after it: func setup +10.2 ps at SS, hold +5.3 ps at FF; shift passes at both |
+| SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.0%, top 0.7%, whole block 1.0% before the update; 1.0%, 0.6%, 0.9% after it |
 | partition utilization | `scripts/utilization.tcl` | passes: 53.7% at placement against 54% +-3 points; 59.6% final, with its growth by cause |
-| fixed latency on every run | `scripts/latency.tcl` | passes: 12 cycles on every port in 18 workload runs of both levels |
-| banned cells of the kit update | `scripts/banned_cells.tcl` | partition: none of 43 banned cells after the update (run 014); top: not run on a rebuilt kit ECO (6 banned buffers before the update, run 017) |
+| fixed latency on every run | `scripts/latency.tcl` | passes: 12 cycles on every port in 18 workload runs of both levels, RTL and netlists, before and after the update |
+| banned cells of the kit update | `scripts/banned_cells.tcl` | passes after the update: none of 43 banned cells in 71,034 instances of the partition, 100,362 of the top, or the whole block (6 banned buffers at the top before it) |
 
 The four-state run starts every register and SRAM row at X, except the
 SRAM clear's row counter, which has no reset by design and is given a
