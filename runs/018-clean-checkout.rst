@@ -153,7 +153,8 @@ sat beside the clone, so the lock check compared them at each level.
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF FAIL: electrical, frozen, record
+     - SIGNOFF FAIL: electrical, frozen, record; with the pending list of
+       commit a1a8889 and ``--record``: SIGNOFF OPEN, electrical open
    * - verdict with ``--release``
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -215,7 +216,10 @@ project's records: ``frozen`` on the row ``cng_top_eco:frozen`` of
 item passes: ports, logic, outline, pins, pin order and placement
 unchanged), and ``record`` on ``eco_cells_changed``, 56 against the 35 that
 run 016 had recorded. The row is removed, and the slew pin listed, in
-commit a1a8889; a sign-off of this level with ``--record`` followed.
+commit a1a8889. ``signoff run signoff/cng_top_eco.toml --record -j 12``
+on the same database at that commit then gave SIGNOFF OPEN (29 checks
+passed, electrical open on the listed pin) with the same figures, and
+wrote them to ``runs/signoff.csv`` in place of run 016's.
 
 The own checks passed before the update (flat timing: func setup
 +13.6 ps at SS, hold +0.8 ps at FF; SLVT share 1.0%, 0.7%, 1.0%;

@@ -346,7 +346,7 @@ SRAM's typical-only Liberty is an estimate.
    * - 018
      - 82f20b5
      - ``cng_top_eco``
-     - clean checkout, ``make signoff``: the kit update's ECO, first built on run 017's top, two rounds, to GDS; sign-off in full: SIGNOFF FAIL, one slew pin 0.3224 ns at SS (``repeater_1491/A``), and two record checks since mended
+     - clean checkout, ``make signoff``: the kit update's ECO, first built on run 017's top, two rounds, to GDS; sign-off in full: SIGNOFF FAIL, one slew pin 0.3224 ns at SS (``repeater_1491/A``), and two record checks since mended; again with ``--record`` at a1a8889: SIGNOFF OPEN
      - +36.6 (sign-off)
      - 0.0
      - +10.7 (sign-off)

@@ -86,7 +86,9 @@ slew pin by 2.4 ps; release 1.0 waits for it.
   deck's 212 sampled windows, and the frozen check finds 44 cells added,
   12 resized and none moved or removed. The run also failed the frozen
   check on a stale pending row (removed since) and the record check on
-  the count of changed cells, which run 016 had recorded as 35. The
+  the count of changed cells, which run 016 had recorded as 35; run
+  again with `--record` after the row was removed, it gives SIGNOFF OPEN
+  with only the slew pin open, and records its figures. The
   segment into that pin read 290.8 ps before the kit ECO's second round;
   that round sized up `repeater_1626`, whose net was routed again beside
   the segment and added 3.7 fF of coupling. No round checks slew after
