@@ -33,6 +33,9 @@ eco_open $build/eco2.odb $build/eco2.spef
 report_stage kit3_unrepaired
 report_hold kit3_unrepaired
 
+# No repair runs, so a resized cell that no longer fits takes back its size
+# from the start of the round.
+set ::eco_sizes $::eco_cells
 # 95% of the libraries' max_transition of 0.32 ns, as in the first two rounds
 split_slow_segments [expr {0.95 * 320.0}] BUFx4f_ASAP7_75t_L
 upsize_slow_placed_drivers
