@@ -47,10 +47,10 @@ cng_top,timed_endpoints,39472
 cng_top,wire_length_um,424232
 cng_top_eco,bench_latency_cycles,12
 cng_top_eco,bench_port_gbps,807.7
-cng_top_eco,cell_area_um2,4940.02
+cng_top_eco,cell_area_um2,4940.14
 cng_top_eco,core_area_um2,103447
 cng_top_eco,die_area_um2,103623
-cng_top_eco,eco_cells_changed,56
+cng_top_eco,eco_cells_changed,57
 cng_top_eco,excepted_endpoints,1160
 cng_top_eco,exceptions,11
 cng_top_eco,hold_slack_ns,0.010669
@@ -60,4 +60,4 @@ cng_top_eco,power_mw,182.996
 cng_top_eco,setup_slack_ns,0.036592
 cng_top_eco,synth_cells,18929
 cng_top_eco,timed_endpoints,39472
-cng_top_eco,wire_length_um,423743
+cng_top_eco,wire_length_um,423685
