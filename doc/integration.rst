@@ -14,9 +14,11 @@ feedback merge. Descriptors flow west to east with a fixed latency of 12
 the Pongola-CNG interface manual, and the plan in the Pongola-CNG
 specification.
 
-The block is not signed off. The figures below come from the runs named with
-them, and every figure that rests on the SRAM's typical-only Liberty (SRAM
-paths, power) is an estimate.
+Release 1.0 is signed off at every level, before and after the kit update
+(SIGNOFF PASS in run 019's ``make signoff`` and with ``--release``). The
+figures below come from the runs named with them, and every figure that
+rests on the SRAM's typical-only Liberty (SRAM paths, power) is an
+estimate.
 
 Pins
 ----
@@ -303,8 +305,7 @@ Kit update
 
 After sign-off the kit group's update is applied by script from the
 installed kit at build time and taken as an ECO on the signed databases.
-While the levels are not signed off, the ECO starts from the best routed
-databases. The update:
+The update:
 
 * bans every AOI and OAI cell with six or more inputs (for example
   ``AOI222xp33`` and ``AOI33xp33``) and the smallest-drive SLVT buffer
@@ -325,25 +326,30 @@ changed. Every cell of the signed database keeps its place, so the
 partition outline, pins, SRAM and partition placement and the latency of
 12 cycles stay as they are. The top's ECO reads the partition's ECO views
 from ``build/cng_port_eco/views/`` and has a script of its own
-(``flow/cng_top/kit_eco.tcl``) in two rounds, like the top's ECO stage.
+(``flow/cng_top/kit_eco.tcl``) in two rounds, like the top's ECO stage,
+and a third (``flow/cng_top/kit_eco3.tcl``).
 It does not split tie nets or clock leaves, which would remove or move
 signed cells. At the update's capacitance some segments between planned
 repeaters exceed 0.304 ns of slew at SS, and since a repeater cannot grow
 in place, each such segment takes a new buffer halfway along it. After
 the repair each placement buffer whose load still sees more than 0.304
 ns takes the next size of the ladder BUFx2 to BUFx12f where it fits.
-Neither round reads slew after its own routing, which left one pin over
-the limit in run 018. Each level has its own sign-off
+The third round takes the same two steps, and no repair, on the second
+round's routed wires, since in run 018 the second round's routing had
+put a neighbour beside one segment and raised its slew to 0.3224 ns.
+After the third round's routing, ``flow/slew_check.tcl`` extracts the
+result and fails the stage on any pin over its slew limit.
+Each level has its own sign-off
 configuration (``signoff/cng_port_eco.toml``, ``signoff/cng_top_eco.toml``)
 with the same limits, the kit's extraction rules at every corner and a
 frozen table that holds the ports, logic, outline, pins, pin order and
 placement of the signed database.
 
-In run 018 the ECO changed the partition by 54 added and 11 resized
-cells (the 11 banned cells among them) and the top by 44 added and 12
-resized cells (its 6 banned buffers among them, 25 planned segments split
-and 6 placement buffers sized up); at neither level did a cell of the signed
-database move or go (sign-off's frozen check).
+In run 019 the ECO had changed the partition by 54 added and 11 resized
+cells (the 11 banned cells among them) and the top by 45 added and 12
+resized cells (its 6 banned buffers among them, 26 planned segments split
+and 6 placement buffers sized up); at neither level did a cell of the
+signed database move or go (sign-off's frozen check).
 
 Sign-off status
 ---------------
@@ -373,7 +379,7 @@ Sign-off status
      - met
      - met
      - 0.304 ns
-     - 0.3224 ns at ``repeater_1491/A`` (over)
+     - 0.3072 ns
      - 0.32 ns
    * - port-register skew at SS
      - 24.0 ps
@@ -397,17 +403,17 @@ Sign-off status
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF FAIL, one slew pin (pending)
+     - SIGNOFF PASS
      -
 
-The partition's figures are of run 014 and the top's of run 017; run 018
-rebuilt both from a clean checkout byte for byte and signed them again,
-and built the top after the kit update for the first time on run 017's
-top and ran its sign-off. That sign-off fails on one slew pin, 2.4 ps over the
-limit (see ``signoff/pending``); its other figures are those above. Flat
+The figures are of run 019's ``make signoff`` (commit fe2129e). The
+partition, the top and the partition after the update are byte for byte
+the databases of runs 014 and 017, rebuilt from a clean checkout in run
+018; the top after the update has its third ECO round first in run 019.
+``signoff run --release`` passed at each level (runs 018 and 019). Flat
 timing across the hierarchy passes before the update (func setup
 +13.6 ps at SS, hold +0.8 ps at FF) and after it (+10.2 ps, +5.3 ps), in
-run 018. The levels' views after the update are in
+run 019. The levels' views after the update are in
 ``build/cng_port_eco/views/`` and ``build/handoff/``.
 
 Rebuilding
@@ -449,5 +455,7 @@ in run 017 (the same databases, byte for byte), about an hour and a half
 of it in the two ECO rounds. With two lanes of 7 threads, beside other
 sign-off runs, the partition's sign-off took 20 minutes, its kit ECO 14
 minutes and that sign-off 28 minutes, the top's sign-off 78 minutes and
-the top's kit ECO 110 minutes. Sign-off of a top level took 46 minutes at
-``-j 12`` on an otherwise idle machine (run 017).
+the top's kit ECO 110 minutes for its first two rounds; its third round
+took 47 minutes to GDS at 7 threads (run 019). Sign-off of a top level
+took 46 minutes at ``-j 12`` on an otherwise idle machine (run 017), and
+70 to 80 minutes at ``-j 7`` beside another sign-off run (run 019).

@@ -354,3 +354,25 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router, after the second round)
      - 4,940
      - 018-clean-checkout
+   * - 019
+     - fe2129e
+     - ``cng_port``, ``cng_port_eco``, ``cng_top``
+     - ``make signoff`` in run 018's clone: run 018's databases, unchanged; sign-off in full: SIGNOFF PASS at each (29, 30 and 30 checks), the lock compared
+     - +28.9, +11.7, +40.8 (sign-off)
+     - 0.0
+     - +0.8, +5.3, +9.9 (sign-off)
+     - as runs 014 and 017
+     - 0 (router)
+     - 4,872, 4,878, 4,935
+     - 019-release
+   * - 019
+     - fe2129e
+     - ``cng_top_eco``
+     - the kit ECO's third round on run 018's second round (one segment split, 4 nets routed again), slew read after its routing, to GDS; sign-off in full: SIGNOFF PASS (31 checks), and with ``--release``: SIGNOFF PASS; ``--record`` before them failed only on the stale pending row
+     - +36.6 (sign-off)
+     - 0.0
+     - +10.7 (sign-off)
+     - 185 (global route, run 017)
+     - 0 (router, after the third round)
+     - 4,940
+     - 019-release

@@ -14,89 +14,106 @@ register ring controller and the round-robin merge of the feedback streams.
 The top of run 017 after its two ECO rounds, drawn by `scripts/picture.tcl`
 (`make pictures` draws both levels from their final databases).
 
+## Release 1.0
+
+This commit is release 1.0. Every level is signed off, before and after
+the kit update: `make signoff` (run 019, at commit fe2129e) gave SIGNOFF
+PASS at `cng_port`, `cng_port_eco`, `cng_top` and `cng_top_eco` and
+passed every own check, and `signoff run --release` gave SIGNOFF PASS at
+each level (runs 018 and 019). `signoff/pending` is empty. What is still
+weak, though it fails no check, is listed under Status.
+
 ## Targets
 
-Release 1.0 is not cut: the top after the kit update misses one slew pin.
-
-Figures come from run 018, `make signoff` from a clean checkout (started
-at commit c1a8d57 with an empty build folder and carried to commit
-82f20b5 by make, whose stages are rebuilt only when their inputs'
-content changes). Its partition is byte for byte run 014's and its top
-byte for byte run 017's signed top, so those runs' figures stand and are
-named with them. The top after the kit update was built for the first
-time on run 017's top in run 018. All are at SS (0.63 V, 100 C) for setup
-and FF for hold, with 5% OCV, the specification's uncertainty and
-extracted parasitics. Every figure that rests on the SRAM's typical-only
-Liberty (SRAM paths, power, drop) is an estimate. Runs are listed in
-`runs/`.
+Figures come from run 019: `make signoff` at commit fe2129e, in the clone
+and build folder of run 018, which started empty at commit c1a8d57 and
+were carried by make, whose stages are rebuilt only when their inputs'
+content changes. The partition, the top and the partition's kit ECO are
+byte for byte the databases of runs 014 and 017, so their figures equal
+those runs'; the top after the kit update has its third ECO round first
+in run 019. Runs and their commits: 001 at 2225dc9, 014 at 379b96d and
+ade65c4, 015 at ca8cc55, 017 at dfe3292, 018 at c1a8d57 to 82f20b5, 019
+at fe2129e. All are at SS (0.63 V, 100 C) for setup and FF for hold, with
+5% OCV, the specification's uncertainty and extracted parasitics. Every
+figure that rests on the SRAM's typical-only Liberty (SRAM paths, power,
+drop) is an estimate. Runs are listed in `runs/`.
 
 | Target | Required | Before the kit update | After the kit update | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 014, 018 |
-| Core clock, top | 1.0625 GHz, setup met at SS | +40.8 ps | +36.6 ps | 017, 018 |
-| Hold | met at every corner | partition +0.8 ps (014), top +9.9 ps (017) | partition +5.3 ps (014), top +10.7 ps (018) | 014, 017, 018 |
-| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles on every port (bench and gate-level runs, both levels) | 014, 017, 018 |
-| Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 014 |
+| Core clock, partition | 1.0625 GHz, setup met at SS | +28.9 ps | +11.7 ps | 019 |
+| Core clock, top | 1.0625 GHz, setup met at SS | +40.8 ps | +36.6 ps | 019 |
+| Hold | met at every corner | partition +0.8 ps, top +9.9 ps | partition +5.3 ps, top +10.7 ps | 019 |
+| West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles on every port (bench and gate-level runs, both levels) | 019 |
+| Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 019 |
 | Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
-| Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014 |
+| Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014, 019 |
 | Plain top channels | at most 12 um | 6.30 um in each pair channel, 3.00 um between pairs, 3.50 um beside the hub, 4.78 um at the die edges, 3.9 and 4.2 um at the sides | unchanged | 015 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.187% (014), top 1.61% on VDD (017) | partition 0.195% (014), top 1.62% on VDD (018) | 014, 017, 018 |
-| Clock-pin slew at TT | 60 ps | partition 46.7 ps (014), top 49.9 ps (017) | partition 49.6 ps (014), top 52.6 ps (018) | 014, 017, 018 |
-| Port-register skew at SS | 47.1 ps | partition 24.0 ps (014); top passes (017) | partition 25.7 ps (014); top passes (018) | 014, 017, 018 |
-| Slew at SS | 0.32 ns (Liberty) | partition met (014), top 0.304 ns worst (017) | partition met (014); top misses on one pin, 0.3224 ns at `repeater_1491/A` (018, pending) | 014, 017, 018 |
-| DRC, LVS | clean | partition clean (014); top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 (017) | partition clean (014); top LVS clean, 0 router violations, DRC passes on 212 sampled windows (018) | 014, 017, 018 |
-| Banned cells of the kit update | none | 11 at the partition, 6 at the top | none at either level or over the whole block (018) | 014, 017, 018 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.187%, top 1.61% on VDD | partition 0.195%, top 1.62% on VDD | 019 |
+| Clock-pin slew at TT | 60 ps | partition 46.7 ps, top 49.9 ps | partition 49.6 ps, top 52.6 ps | 019 |
+| Port-register skew at SS | 47.1 ps | partition 24.0 ps, top 9.3 ps | partition 25.7 ps, top 9.6 ps | 019 |
+| Slew at SS | 0.32 ns (Liberty) | partition met, top 0.304 ns worst | partition met, top 0.3072 ns worst | 019 |
+| DRC, LVS | clean | partition clean; top LVS clean, 0 router violations, DRC passes on the deck's 212 sampled windows of 1,056 | the same at both levels | 019 |
+| Banned cells of the kit update | none | 11 at the partition, 6 at the top | none at either level or over the whole block | 019 |
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
 ## Status
 
-Signed off from a clean checkout (run 018): the partition before and
-after the kit update, and the top before it. Not signed off:
-the top after the kit update (`cng_top_eco`), whose sign-off fails on one
-slew pin by 2.4 ps; release 1.0 waits for it.
+Signed off: every level, before and after the kit update (run 019,
+`make signoff`, and `--release` at each level). Nothing stands in
+`signoff/pending`.
 
-- `cng_port`: SIGNOFF PASS (run 014), in both modes. Run 018 rebuilt it
-  byte for byte from a clean checkout and signed it again in full and
-  with `--release` (SIGNOFF PASS, 29 checks each).
-- `cng_port_eco`, the partition after the kit update: SIGNOFF PASS
-  (run 014; run 018 rebuilt it byte for byte and signed it again in full
-  and with `--release`, 30 checks each), with no banned instance, no
-  start cell moved and the latency of 12 cycles confirmed by the bench
-  and gate-level runs.
-- `cng_top`: SIGNOFF PASS (run 017), with setup +40.8 ps at SS, hold
-  +9.9 ps at FF, a worst slew of 0.304 ns, IR drop 1.61%, LVS clean, 0
-  router violations and DRC passing on the deck's 212 sampled windows of
-  1,056. Run 018 rebuilt it byte for byte from a clean checkout and
-  signed it again in full and with `--release` (SIGNOFF PASS, 30 checks
-  each).
-  It was rebuilt because the partition's timing views had held no wire
-  (`flow/abstract.tcl` did not read its extraction back): the top had
-  balanced its hub to a partition tree of 156 ps at SS, where the
-  extracted tree is 253 ps, and flat timing found the hub 61 ps early.
-  Its ECO stage has two rounds. The first gives the nets at the router's
-  last violations straight guides along M7, fences its new cells, gives
-  each tie load its own tie cell and splits clock leaves wider than 45 um.
-  The second extracts the result again, sizes up each buffer (BUFx2 to
-  BUFx12f) whose load sees more than 0.304 ns, and repairs slew, setup and
-  hold on extracted wires.
-- `cng_top_eco`, the top after the kit update: SIGNOFF FAIL (run 018),
-  on one pin: `repeater_1491/A` sees 0.3224 ns of slew at SS against
-  0.32 ns. Its setup is +36.6 ps at SS, hold +10.7 ps at FF, the drop
-  1.62% on VDD, LVS clean, 0 router violations, DRC passing on the
-  deck's 212 sampled windows, and the frozen check finds 44 cells added,
-  12 resized and none moved or removed. The run also failed the frozen
-  check on a stale pending row (removed since) and the record check on
-  the count of changed cells, which run 016 had recorded as 35; run
-  again with `--record` after the row was removed, it gives SIGNOFF OPEN
-  with only the slew pin open, and records its figures. The
-  segment into that pin read 290.8 ps before the kit ECO's second round;
-  that round sized up `repeater_1626`, whose net was routed again beside
-  the segment and added 3.7 fF of coupling. No round checks slew after
-  its own routing. The cure, a last round that repairs on the routed
-  database's extraction before a final routing, is not built yet. The
-  item stands in `signoff/pending`.
+- `cng_port`: SIGNOFF PASS, 29 checks, in both modes; with `--release`
+  too (run 018, on the same database). Built in run 014 and rebuilt byte
+  for byte from a clean checkout in run 018.
+- `cng_port_eco`, the partition after the kit update: SIGNOFF PASS, 30
+  checks, and with `--release` (run 018, the same database), with no
+  banned instance, no start cell moved and the latency of 12 cycles
+  confirmed by the bench and gate-level runs.
+- `cng_top`: SIGNOFF PASS, 30 checks, and with `--release` (run 018, the
+  same database), with setup +40.8 ps at SS, hold +9.9 ps at FF, a worst
+  slew of 0.304 ns, IR drop 1.61%, LVS clean, 0 router violations and DRC
+  passing on the deck's 212 sampled windows of 1,056. Built in run 017,
+  after the partition's timing views had been found to hold no wire, and
+  rebuilt byte for byte in run 018. Its ECO stage has two rounds: the
+  first gives the nets at the router's last violations straight guides
+  along M7, fences its new cells, gives each tie load its own tie cell and
+  splits clock leaves wider than 45 um; the second extracts the result
+  again, sizes up each buffer (BUFx2 to BUFx12f) whose load sees more
+  than 0.304 ns, and repairs slew, setup and hold on extracted wires.
+- `cng_top_eco`, the top after the kit update: SIGNOFF PASS, 31 checks,
+  and with `--release` (run 019), with setup +36.6 ps at SS, hold +10.7
+  ps at FF, a worst slew of 0.3072 ns, the drop 1.62% on VDD, LVS clean, 0
+  router violations, DRC passing on the deck's 212 sampled windows, and
+  45 cells added and 12 resized, none moved or removed (frozen check). Its
+  kit ECO has three rounds. In run 018, with two, sign-off failed on
+  `repeater_1491/A` at 0.3224 ns: the second round's routing had laid a
+  resized neighbour's net beside the 95.6 um segment into it. The third
+  round splits that segment on the routed wires, and `flow/slew_check.tcl`
+  reads slew on the routed result (it fails on run 018's database).
 
-Each miss stands in `signoff/pending` with its best figure and cause.
+Weak points that fail no check:
+
+- The DRC deck runs on sampled windows (212 of 1,056 at the top, 36 of
+  120 at the partition); the windows it leaves out were not checked.
+- Flat timing holds the partition by +0.8 ps before the kit update; the
+  boundary hold margins that would widen it were not tried again.
+- Detailed routing of the top starts from a global route with overflow 185
+  (run 017).
+- The ECO rounds' slew steps look a load's instance up by OpenSTA's name,
+  which misses an instance whose database name holds escaped brackets
+  (the hub's registers; found on one pin, the others not counted): `push_data[10]_reg/D` stays at 0.3072 ns, under
+  the limit; `flow/slew_check.tcl` reads every pin after the last round.
+- The cause of the router's DRT-1231 stops in ECO routing is not known;
+  `flow/reroute.sh` releases the named nets and routes again.
+- Two mutants of the draw survive the bench (93.3% caught; run 016).
+  Mutant 8 (`armed_q` inverted in partition 3's register handshake) delays
+  each access by one cycle, which the interface manual's access window
+  allows, and differs otherwise only on a request seen in the first cycle
+  after a core reset, which legal stimulus never makes. Mutant 14 (bit 39
+  of a 48-bit counter stuck at 0) cannot be reached in simulation; the
+  counter's proof fails on it, and CI plants it as a bad case.
+- The two clock.tcl files share helper procedures; changing them would
+  rebuild both levels.
 
 The closure changes since run 012: the partition's designed clock tree
 (`flow/cng_port/clock.tcl`), a driver for every partition output, the
@@ -109,12 +126,13 @@ partition's centre line and six columns of bumps, and an ECO stage at both
 levels that keeps every unchanged cell and wire (`flow/eco.tcl`). The kit
 update is applied by `scripts/kit_update.py` at build time and taken as an
 ECO by `flow/kit_eco.tcl` at the partition and by `flow/cng_top/kit_eco.tcl`
-at the top.
+(two rounds) and `flow/cng_top/kit_eco3.tcl` (a third, on the routed
+wires, followed by `flow/slew_check.tcl`) at the top.
 
 The project's own checks run in `make signoff` after the sign-off runs,
 and again on the ECO levels with the banned-cell count (`ECO=1`). Figures
-are from run 018 (`make signoff` from a clean checkout), which gave the
-same figures as run 017 before the kit update:
+are from run 019's `make signoff`, which gave the same figures as runs 017
+and 018 before the kit update:
 
 | Check | Script | Result |
 | --- | --- | --- |
@@ -124,7 +142,7 @@ same figures as run 017 before the kit update:
 | SLVT share per level and overall | `scripts/vt_share.tcl` | passes: partition 1.0%, top 0.7%, whole block 1.0% before the update; 1.0%, 0.6%, 0.9% after it |
 | partition utilization | `scripts/utilization.tcl` | passes: 53.7% at placement against 54% +-3 points; 59.6% final, with its growth by cause |
 | fixed latency on every run | `scripts/latency.tcl` | passes: 12 cycles on every port in 18 workload runs of both levels, RTL and netlists, before and after the update |
-| banned cells of the kit update | `scripts/banned_cells.tcl` | passes after the update: none of 43 banned cells in 71,034 instances of the partition, 100,362 of the top, or the whole block (6 banned buffers at the top before it) |
+| banned cells of the kit update | `scripts/banned_cells.tcl` | passes after the update: none of 43 banned cells in 71,034 instances of the partition, 100,363 of the top, or the whole block (6 banned buffers at the top before it) |
 
 The four-state run starts every register and SRAM row at X, except the
 SRAM clear's row counter, which has no reset by design and is given a
