@@ -72,6 +72,7 @@ include scripts/handoff.mk
 include scripts/headroom.mk
 include scripts/eco_lookup.mk
 include scripts/kit.mk
+include scripts/meco.mk
 
 # the bump array for the top's drop analysis, from its power grid
 bumps: $(cng_top_BUILD)/floorplan.odb

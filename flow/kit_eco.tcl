@@ -11,6 +11,19 @@ source $flow_dir/$block_name/setup.tcl
 source $flow_dir/$block_name/backend.tcl
 source $flow_dir/$block_name/eco.tcl
 
+# Rebuffering reads the incremental global routes, which a detail-routed
+# start does not carry for every net: on the partition with spares (run 020)
+# setup repair stopped with RSZ-0074, a route found to 1 of 2 pins. Sizing
+# keeps each cell's footprint here, so setup repair sizes and swaps pins
+# and inserts no buffer.
+rename repair_timing rsz_repair_timing
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -skip_buffering
+  }
+  rsz_repair_timing {*}$args
+}
+
 eco_open $::env(SIGNED) $build/signed.spef
 report_stage kit_unrepaired
 report_hold kit_unrepaired

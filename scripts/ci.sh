@@ -82,6 +82,7 @@ port_flow() {
     step floorplan_check make floorplan-check THREADS=4
     step floorplan_check_bad_case make floorplan-check-test THREADS=4
     step port_flow_ci_bad_cases make flow-ci-test THREADS=4
+    step meco_cases make meco-test THREADS=4
   } &
   step port_placed_netlist placed_netlist
   step port_scan_flush make scan-flush-cng_port PORT_NETLIST=build/ci/cng_port.placed.v &
