@@ -135,12 +135,27 @@ ifneq ($$($(1)_ECO_ROUND2),)
 $$($(1)_BUILD)/eco2.stamp: flow-always
 	$$(call stamp,$$($(1)_BUILD)/eco1.odb $$($(1)_ECO) $$(FLOW)/eco.tcl $$(FLOW)/eco_round2.tcl $$(wildcard $$(FLOW)/$(1)/eco2.tcl) $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
 
-$$($(1)_BUILD)/routed.odb: $$($(1)_BUILD)/eco1.odb $$($(1)_BUILD)/eco2.stamp
+$$($(1)_BUILD)/eco2.odb: $$($(1)_BUILD)/eco1.odb $$($(1)_BUILD)/eco2.stamp
 	ODB=eco1.odb SPEF=eco1.spef $$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/extract.tcl > $$($(1)_BUILD)/eco2_extract.log 2>&1 || \
 	  { tail -20 $$($(1)_BUILD)/eco2_extract.log; exit 1; }
 	$$($(1)_ENV) $$(OPENROAD_RUN) $$(FLOW)/eco_round2.tcl > $$($(1)_BUILD)/eco2.log 2>&1 || { tail -20 $$($(1)_BUILD)/eco2.log; exit 1; }
 	ODB=eco2_edit.odb STAGE=eco2 $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco2_route.log || \
 	  ODB=eco2_edit.odb STAGE=eco2 $$($(1)_ENV) $$(FLOW)/reroute.sh $$($(1)_BUILD)/eco2_route.log
+	mv $$($(1)_BUILD)/routed.odb $$@
+
+# The second round times its own changes on estimated wires, and in run 020
+# its routing left a setup miss of 30 ps and shorts on two nets, so the
+# round's routed result is checked on its extracted wires and closed in
+# rounds of its own (flow/close_loop.sh).
+$$($(1)_BUILD)/close.stamp: flow-always
+	$$(call stamp,$$($(1)_BUILD)/eco2.odb $$(FLOW)/close_loop.sh $$(FLOW)/$(1)/close_round.tcl $$(FLOW)/release_drc.tcl $$(FLOW)/eco_check.tcl \
+	  $$($(1)_ECO) $$(FLOW)/eco.tcl $$(wildcard $$(FLOW)/$(1)/eco2.tcl) $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl \
+	  $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
+
+$$($(1)_BUILD)/routed.odb: $$($(1)_BUILD)/eco2.odb $$($(1)_BUILD)/close.stamp
+	START=$$($(1)_BUILD)/eco2.odb START_DRC=$$($(1)_BUILD)/eco2.drc.rpt ROUND_SCRIPT=$$(FLOW)/$(1)/close_round.tcl PREFIX=close ROUNDS=3 \
+	  $$($(1)_ENV) $$(FLOW)/close_loop.sh > $$($(1)_BUILD)/close_loop.log 2>&1 || { tail -20 $$($(1)_BUILD)/close_loop.log; exit 1; }
+	grep -h "^close\|^round\|^loop" $$($(1)_BUILD)/close_loop.log
 endif
 
 $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def &: $$($(1)_BUILD)/routed.odb $$($(1)_BUILD)/fill.stamp
@@ -268,7 +283,7 @@ $$($(1)_KIT_BUILD)/routed.odb: $$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KI
 else
 $$($(1)_KIT_BUILD)/eco.stamp: flow-always
 	$$(call stamp,$$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$(wildcard $$(FLOW)/$(1)/kit_* $$(FLOW)/$(1)/eco2.tcl) $$($(1)_ECO) \
-	  $$(FLOW)/kit_swap.tcl $$(FLOW)/eco.tcl $$(FLOW)/eco_check.tcl $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl \
+	  $$(FLOW)/kit_swap.tcl $$(FLOW)/eco.tcl $$(FLOW)/eco_check.tcl $$(FLOW)/close_loop.sh $$(FLOW)/release_drc.tcl $$(FLOW)/extract.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/release_pins.tcl \
 	  $$(FLOW_LATE) $$($(1)_LATE_SETUP),)
 
 $$($(1)_KIT_BUILD)/routed.odb: $$($(1)_BUILD)/final.odb $$(KIT_FILES) $$($(1)_KIT_VIEWS) $$($(1)_KIT_BUILD)/eco.stamp

@@ -2,6 +2,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] l
 source $flow_dir/late.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/kit_swap.tcl
+source $flow_dir/release_drc.tcl
 source $flow_dir/$block_name/setup.tcl
 source $flow_dir/$block_name/backend.tcl
 source $flow_dir/$block_name/eco.tcl
@@ -28,7 +29,7 @@ if {$round > 1} {
   set file [open $::env(CHECK)]
   set check [read $file]
   close $file
-  foreach key {verdict setup_ps hold_ps slew_pins capacitance_violations} {
+  foreach key {verdict setup_ps hold_ps slew_pins capacitance_violations drc_report} {
     if {![dict exists $check $key]} {
       error "eco: no $key in $::env(CHECK)"
     }
@@ -78,9 +79,13 @@ if {[llength $steps]} {
 }
 
 upsize_slow_placed_drivers
+set released 0
+if {$round > 1} {
+  set released [release_routing_violations [dict get $check drc_report]]
+}
 eco_close 1
 
-if {$round > 1 && [cell_states] eq $::eco_cells} {
+if {$round > 1 && !$released && [cell_states] eq $::eco_cells} {
   error "eco: round $round changed no cell, and the check before it is open"
 }
 
