@@ -54,8 +54,28 @@ foreach pin $pins {
 }
 close $file
 
-puts [format "meco: setup %+.1f ps at the slow corner, hold %+.1f ps at the fast corner, %d routing violations" \
-  $setup $hold $violations]
-if {$setup < 0 || $hold < 0 || $violations > 0} {
+# The stage's extraction reads a few paths of the start below sign-off's
+# (the partition's port_index budget at -2.2 ps against +15.7 ps signed,
+# run 020), so the whole layout is held to the start's figures, which the
+# log gives to 0.1 ps, and every load of a touched net to zero.
+set file [open $build/slack.log]
+set text [read $file]
+close $file
+if {![regexp {meco: start setup ([-+.0-9]+) ps at the slow corner, hold ([-+.0-9]+) ps} $text -> start_setup start_hold]} {
+  error "meco: no start figures in $build/slack.log"
+}
+set missed 0
+foreach pin $pins {
+  foreach property {slack_max slack_min} {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && $slack < 0} {
+      puts "meco: [get_full_name $pin] misses by [format %.1f $slack] ps ($property)"
+      incr missed
+    }
+  }
+}
+puts [format "meco: setup %+.1f ps at the slow corner (start %+.1f), hold %+.1f ps at the fast corner (start %+.1f), %d missing loads of touched nets, %d routing violations" \
+  $setup $start_setup $hold $start_hold $missed $violations]
+if {$setup < min(0.0, $start_setup) - 0.1 || $hold < min(0.0, $start_hold) - 0.1 || $missed > 0 || $violations > 0} {
   error "meco: the ECO misses timing or routes with violations"
 }
