@@ -287,8 +287,8 @@ and E7. Bench runs are named by their ``+test`` argument.
        the tree builder hangs each on its nearest leaf, and they are not
        dont_touch.
      - sign-off's clocks check and clock-pin slew at TT at both levels,
-       before and after the kit update; the CI's constraint check on the
-       partition
+       before and after the kit update (partition, run 020: 48.8 ps and
+       51.4 ps at TT); the CI's constraint check on the partition
    * - E3
      - A patch that keeps the function leaves the RTL and netlist as they
        are, so the patch in ``eco/``, the synthesis, the mapping onto
@@ -311,7 +311,8 @@ and E7. Bench runs are named by their ``+test`` argument.
        around each cluster and over the hub, and the detailed router's
        last violation count, which must be zero. The top's clusters stand
        in the hub band only.
-     - ``make headroom`` at all four levels
+     - ``make headroom`` at all four levels (partition before and after
+       the kit update, run 020: passes, 0 router violations)
    * - E5
      - The partition's floorplan sizes its core from the synthesized cell
        area, so about 2.7 um2 more cells widen it by one site and fail the
@@ -322,7 +323,8 @@ and E7. Bench runs are named by their ``+test`` argument.
        release 1.0's final layout, and both levels hold a frozen table
        (outline, pins, pin order) against it.
      - sign-off's frozen and goals checks at ``cng_port`` and
-       ``cng_top``; ``make outline-pins-test`` (CI) stops the floorplan on
+       ``cng_top`` (``cng_port``, run 020: 0 changes of outline, pins and
+       pin order); ``make outline-pins-test`` (CI) stops the floorplan on
        a pin missing from the file and on a moved SRAM
    * - E6
      - A spare gate's output is on no net, so neither the router nor any
@@ -333,7 +335,8 @@ and E7. Bench runs are named by their ``+test`` argument.
      - The headroom report puts each spare output on a scratch net in a
        copy of the final database, runs the pin access step and fails on
        any spare pin without an access point.
-     - ``make headroom``
+     - ``make headroom`` (run 020: 1,008 of 1,008 spare pins with an
+       access point at both partition levels)
    * - E7
      - The plan's utilization at placement (53.7%) predates the spares,
        which add 45.1 um2 (0.47 points, 54.2% in the trial), and the
@@ -341,4 +344,5 @@ and E7. Bench runs are named by their ``+test`` argument.
      - low
      - The plan states the figures of the rebuild and counts the share
        against the synthesized logic cells.
-     - the utilization check of the rebuild
+     - the utilization check of the rebuild (run 020: 54.2% at
+       placement)

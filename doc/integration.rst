@@ -322,14 +322,17 @@ swaps every banned instance for a permitted cell of the same function and
 footprint where the kit has one (``BUFx2_ASAP7_75t_SL`` becomes
 ``BUFx2_ASAP7_75t_L``), repairs slew, setup and hold on wires extracted
 with the new capacitance, and routes again only the nets whose cells
-changed. Every cell of the signed database keeps its place, so the
+changed. At the partition, setup is repaired by sizing and pin swaps
+without new buffers, and hold to a margin of 8 ps (release 1.1, run 020).
+Every cell of the signed database keeps its place, so the
 partition outline, pins, SRAM and partition placement and the latency of
 12 cycles stay as they are. The top's ECO reads the partition's ECO views
 from ``build/cng_port_eco/views/`` and runs as one loop
-(``flow/cng_top/kit_loop.sh``). Each round repairs, routes only the nets
-that it changed, extracts the routed result and checks slew, capacitance,
-setup and hold at both corners and the banned cells
-(``flow/eco_check.tcl``). The loop ends on the first clean check and fails
+(``flow/cng_top/kit_loop.sh`` over ``flow/close_loop.sh``). Each round
+repairs, routes only the nets that it changed, extracts the routed result
+and checks slew, capacitance, setup and hold at both corners, the banned
+cells (``flow/eco_check.tcl``) and the router's violations, whose nets
+route again on new guides in the next round. The loop ends on the first clean check and fails
 the stage after four rounds. The first round swaps the banned cells and
 repairs; a later round repairs only what the last check left open. The
 loop does not split tie nets or clock leaves, which would remove or move
@@ -352,6 +355,70 @@ cells (the 11 banned cells among them) and the top by 45 added and 12
 resized cells (its 6 banned buffers among them, 26 planned segments split
 and 6 placement buffers sized up); at neither level did a cell of the
 signed database move or go (sign-off's frozen check).
+
+Spare cells
+-----------
+
+Release 1.1 carries spare clusters for metal-only ECOs: 24 in each
+partition, over all of its rows outside the SRAM halos, and 20 in the top's
+hub band. Each cluster holds 12 spare cells and its own tie cell, and every
+instance is named ``spare_NN_KIND``. The content and placement are derived
+in the Pongola-CNG specification, section Spare cells. The gates' inputs
+are tied low and their outputs are open. Gates and tie cells are fixed and
+dont_touch. The two spare flops of a cluster are LVT scan flops, on their
+clock's tree and scan chains, with D tied low. ``make handoff`` writes each
+level's spare list (``<level>.spares.csv``: cluster, cell, instance, place,
+clock and use), so that a later ECO can pick its cells by name.
+
+Metal-only ECOs
+---------------
+
+A change of function after the masks are cut is made on the kit-updated
+databases (``cng_port_eco``, ``cng_top_eco``) by rewiring spare cells. The
+base layers stay as signed.
+
+1. Write the RTL change and its testbench change as one patch,
+   ``eco/<level>_meco.patch``, against ``rtl/`` and ``tb/`` (``patch -p1``
+   from the repository root). Its first lines say what the change does.
+2. ``make <level>-meco-map`` applies the patch to a copy of the sources in
+   ``build/<level>_meco/src``, synthesizes the patched RTL with the
+   level's settings, and maps every changed point onto free spares
+   (``flow/meco_map.py``). The result is ``connections.txt``, one line per
+   spare gate or flop and per moved load pin. It can be read and edited
+   before the next step.
+3. ``make <level>-meco-final`` applies the connections to a copy of the
+   kit-updated database (``flow/meco.tcl``), routes only the nets that
+   they touched, extracts the result and checks setup, hold, slew,
+   capacitance and banned cells (``flow/meco_check.tcl``,
+   ``flow/eco_check.tcl``). It stops on a missing spare, instance, port or
+   net, on a spare used twice or already in use, on a cell count that
+   changes, and on any timing or routing miss.
+4. ``signoff run signoff/<level>_meco.toml`` signs the result. Its
+   equivalence reference is the patched netlist, and its frozen table
+   holds the base layers, outline, pins, pin order, ports, placement and
+   clock tree to the kit-updated database. ``make meco-trial`` runs steps
+   2 to 4 at both levels for the trial patches, each into its own folder.
+
+The stage has these limits:
+
+* Only the cell kinds of a cluster are available, and a cluster's cells
+  are used once. A changed point must be a function of at most four nets
+  of the layout, built from at most five spare gates.
+* A new register takes a spare flop on its clock, which must come straight
+  from a clock port. Only the flop's D pin moves. Its clock, scan pins and
+  place on its chain stay as built, and it has no reset.
+* The patch cannot remove a register, port or macro pin of the layout. The
+  mapping stops on a point that the patched netlist lacks.
+* An output port cannot be driven by a spare directly. The change must
+  reach the port through its existing driver.
+* A spare can be up to 20 um from the logic it joins, and the wire to it
+  counts in timing. The mapping picks the cluster by the setup slack of
+  the nets that it taps, and the stage's timing check has the last word.
+* No cell is placed, moved, resized or removed and the fill stays, so a
+  path that misses timing after the change cannot be repaired by the
+  stage. Such a change needs new base layers.
+* The mapping compares functions on random values of every register, port
+  and macro output. Equivalence in sign-off is the proof.
 
 Sign-off status
 ---------------

@@ -571,7 +571,11 @@ can move the outline by a site. Sign-off's frozen table of each level
 compares the layout with that file (outline, pins and pin order). At placement the figure is 53.7% (run 009): 4,302 um2 of
 cells, 47 um2 of taps and 843 um2 of SRAMs in a core of 9,673 um2. Over the
 rows alone, which are the core less the SRAMs and their 2 um halos
-(8,353 um2), the cells and taps fill 52.1%.
+(8,353 um2), the cells and taps fill 52.1%. In release 1.1 the spare
+clusters add 312 cells of 45.1 um2 (0.47 points), so the placed figure is
+54.2% and sign-off measures the final database at 60.5% (run 020). The
+spare share of 1.0% is counted against the 27,616 logic cells of
+synthesis.
 
 The clock tree, hold repair, wire repair and the port buffers then add
 cells in the same outline, so the final database is at 61.2% (run 009):

@@ -376,3 +376,36 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router, after the third round)
      - 4,940
      - 019-release
+   * - 020
+     - d93f0f0
+     - ``cng_port``
+     - rebuilt with 24 spare clusters, outline and pins by value, ECO hold margin 10 ps, to GDS; sign-off with ``--record``: SIGNOFF PASS (29 checks); the first build, at a margin of 6 ps, failed sign-off on hold (-0.12 ps at FF)
+     - +16.1 (sign-off)
+     - 0.0
+     - +1.5 (sign-off)
+     - not read
+     - 0 (router)
+     - 4,963
+     - 020-spares-rebuild
+   * - 020
+     - bc28e4e
+     - ``cng_port_eco``
+     - the kit update on the partition with spares (setup repair without rebuffering, hold to 8 ps, 142 cells added), to GDS; sign-off with ``--record``: SIGNOFF PASS (29 checks)
+     - +15.7 (sign-off)
+     - 0.0
+     - +6.9 (sign-off)
+     - reported, left to the router
+     - 0 (router)
+     - 4,977
+     - 020-spares-rebuild
+   * - 020
+     - d93f0f0
+     - ``cng_top``
+     - rebuilt with 20 hub clusters through its second ECO round to GDS; sign-off stopped after 35 minutes: setup -30.0 ps at SS and one LVS short of two repeater nets, every other check run passing
+     - -30.0 (sign-off)
+     - -30.0
+     - not read
+     - 195 (global route)
+     - 8 (router)
+     - not read
+     - 020-spares-rebuild

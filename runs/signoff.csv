@@ -1,35 +1,35 @@
 name,figure,value
 cng_port,bench_latency_cycles,12
 cng_port,bench_port_gbps,807.7
-cng_port,cell_area_um2,4872.04
+cng_port,cell_area_um2,4962.65
 cng_port,core_area_um2,9673.36
 cng_port,die_area_um2,10265.1
 cng_port,excepted_endpoints,5694
 cng_port,exceptions,7
-cng_port,hold_slack_ns,0.000818
+cng_port,hold_slack_ns,0.001532
 cng_port,max_delays_ns,10.9412
 cng_port,period_ns,0.941176
-cng_port,power_mw,22.4064
-cng_port,setup_slack_ns,0.028907
+cng_port,power_mw,22.4611
+cng_port,setup_slack_ns,0.016053
 cng_port,synth_cells,29825
-cng_port,timed_endpoints,24946
-cng_port,wire_length_um,209176
+cng_port,timed_endpoints,25042
+cng_port,wire_length_um,202993
 cng_port_eco,bench_latency_cycles,12
 cng_port_eco,bench_port_gbps,807.7
-cng_port_eco,cell_area_um2,4877.59
+cng_port_eco,cell_area_um2,4977.16
 cng_port_eco,core_area_um2,9673.36
 cng_port_eco,die_area_um2,10265.1
-cng_port_eco,eco_cells_changed,65
+cng_port_eco,eco_cells_changed,154
 cng_port_eco,excepted_endpoints,5694
 cng_port_eco,exceptions,7
-cng_port_eco,hold_slack_ns,0.005348
+cng_port_eco,hold_slack_ns,0.006859
 cng_port_eco,max_delays_ns,10.9412
 cng_port_eco,period_ns,0.941176
-cng_port_eco,power_mw,22.4624
-cng_port_eco,setup_slack_ns,0.011663
+cng_port_eco,power_mw,22.5164
+cng_port_eco,setup_slack_ns,0.015735
 cng_port_eco,synth_cells,29825
-cng_port_eco,timed_endpoints,24946
-cng_port_eco,wire_length_um,209269
+cng_port_eco,timed_endpoints,25042
+cng_port_eco,wire_length_um,203116
 cng_top,bench_latency_cycles,12
 cng_top,bench_port_gbps,807.7
 cng_top,cell_area_um2,4935.16

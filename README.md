@@ -11,8 +11,14 @@ register ring controller and the round-robin merge of the feedback streams.
 
 ![cng_top after routing: eight partitions stacked north to south with the hub between partitions 3 and 4; top wires cross the partitions on M7](doc/images/cng_top_final.png)
 
-The top of run 017 after its two ECO rounds, drawn by `scripts/picture.tcl`
-(`make pictures` draws both levels from their final databases).
+The top of release 1.0 (run 017) after its two ECO rounds, drawn by
+`scripts/picture.tcl` (`make pictures` draws both levels from their final
+databases and frames each spare cluster).
+
+![cng_port of release 1.1 after routing: the three SRAMs in the middle row, cell rows above and below, 24 spare clusters framed in red](doc/images/cng_port_final.png)
+
+The partition of release 1.1 (run 020, commit d93f0f0) with its 24 spare
+clusters framed.
 
 ## Releases
 
@@ -27,8 +33,9 @@ release 1.0's.
 Release 1.1, in progress on this branch, adds spare clusters at both
 levels, takes the outline and every pin of 1.0 by value, replaces the top's
 three kit-update rounds by one loop and adds a metal-only ECO stage. Its
-state is given under Status; until every level signs off with the spares,
-the figures of record stay 1.0's.
+state is given under Status. The partition is signed off with the spares
+before and after the kit update (run 020); the top is not yet, so the
+figures of record stay 1.0's.
 
 ## Targets (release 1.0)
 
@@ -64,6 +71,41 @@ drop) is an estimate. Runs are listed in `runs/`.
 | Cells | about 24,000 a partition, 14,000 at the top (estimates) | 27,616 and 17,461 logic cells after synthesis; the specification gives the measured sizes | | 001, 014 |
 
 ## Status
+
+### Release 1.1 (run 020, in progress)
+
+Closed:
+
+- `cng_port` with spares: SIGNOFF PASS, 29 checks, written to the record
+  (`--record`, run 020, built at commit d93f0f0): setup +16.1 ps at SS,
+  hold +1.5 ps at FF, clock-pin slew 48.8 ps at TT, port-register skew
+  29.3 ps, 0 router violations, outline, pins and pin order unchanged
+  against the pins-and-outline file (frozen check).
+- `cng_port_eco`, the partition after the kit update: SIGNOFF PASS, 29
+  checks, written to the record (run 020, commit bc28e4e): setup +15.7 ps,
+  hold +6.9 ps, clock-pin slew 51.4 ps at TT with the spare flops on the
+  tree, 142 cells added, 12 resized, none moved, so the spares stand as
+  built.
+- Routing headroom at both partition levels: 24 clusters, 1,008 of 1,008
+  spare pins with an access point, 0 router violations (`make headroom`).
+- The cause of the router's DRT-1231 stops (run 020, section DRT-1231).
+
+Open:
+
+- `cng_top` with spares. Its first sign-off (run 020) failed on setup
+  (-30.0 ps at SS, `scan_in_2` to a merge FIFO entry) and on one LVS
+  short of two repeater nets with the supplies over partitions 1 and 3,
+  which the second ECO round had routed and no stage had read. The
+  closing loop (`flow/close_loop.sh`) that checks and repairs the routed
+  result is in its first run.
+- `cng_top_eco`, the metal-only ECO trial at both levels, `--release` at
+  each level, the project's own checks on the 1.1 databases, `make
+  signoff` at one commit, and the hand-off's spare lists.
+- The DRT-1231 fix (wires cut on a worker line over their own pin are
+  taken off in the ECO close) is written, not applied: it changes an
+  input of every ECO stage and waits for the next rebuild.
+
+### Release 1.0
 
 Signed off: every level, before and after the kit update (run 019,
 `make signoff`, and `--release` at each level). Nothing stands in
@@ -110,8 +152,24 @@ Weak points that fail no check:
   which misses an instance whose database name holds escaped brackets
   (the hub's registers; found on one pin, the others not counted): `push_data[10]_reg/D` stays at 0.3072 ns, under
   the limit; `flow/slew_check.tcl` reads every pin after the last round.
-- The cause of the router's DRT-1231 stops in ECO routing is not known;
-  `flow/reroute.sh` releases the named nets and routes again.
+- The router's DRT-1231 stops in ECO routing come from a kept wire cut on
+  a worker boundary over one of its own pins (run 020);
+  `flow/reroute.sh` releases the named nets and routes again, and the fix
+  that removes such wires ahead of the route is not yet in the flow.
+- The partition's draw leaves mutants 29 and 90 alive, both in
+  `rtl/cng_port_regs.sv` line 119 (`fetch & stat_hit` in the statistics
+  low-word read, run 020 as in release 1.0). Each changes when a hold
+  register captures bits 47:32 of a counter, which differs from the
+  correct capture only once the counter has passed 2^32 counts, and no
+  simulated workload reaches that. `make formal-regs` proves that each hold register loads bits
+  47:32 exactly on a ring read of its low word, from any counter value,
+  and fails on both mutants; CI plants both.
+- The partition's kit update repairs setup without rebuffering, since
+  rebuffering stopped on RSZ-0074 (run 020). The stage's own reading of
+  the port budget path from `port_index[0]` to `ack_data[0]` stays at
+  -2.2 ps after the update, while sign-off passes the level at +15.7 ps
+  and does not list that path among its worst; the two extractions were
+  not compared.
 - Two mutants of the draw survive the bench (93.3% caught; run 016).
   Mutant 8 (`armed_q` inverted in partition 3's register handshake) delays
   each access by one cycle, which the interface manual's access window
@@ -195,7 +253,12 @@ four-state reset run and its bad cases, the partition flow through global
 placement with its checks and their bad cases, `signoff run --early` at
 both levels, the partition's placement, the floorplan check and its bad
 case, a scan shift through the placed partition's chains with its bad
-case, and the kit update's script with its bad cases. The steps run side
+case, the kit update's script with its bad cases, the statistics
+high-word proof with its two planted mutants, the pins-and-outline
+floorplan's bad cases (a missing pin, a moved SRAM), the ECO scripts'
+escaped-name lookups, and the metal-only ECO stage's connection lists
+(a missing spare, instance, port or driven net, a spare used twice, and
+one sound list). The steps run side
 by side; the suite took 13 minutes on this machine. It ends with a line
 `N passed, N failed`.
 
