@@ -62,9 +62,10 @@ $$($(1)_MECO_BUILD)/connections.txt: $$($(1)_MECO_BUILD)/synth.v $$($(1)_MECO_BU
 	mv $$@.new $$@
 
 # the connections on a copy of the kit-updated database, and the touched nets
-# routed again; the routed result is extracted, timed, and its slew and
-# capacitance read (flow/eco_check.tcl), and a database that fails is kept
-# as routed.failed.odb
+# routed again; the routed result is extracted, timed against the start
+# (flow/meco_check.tcl), and its slew, capacitance and banned cells read
+# (flow/eco_check.tcl, whose setup and hold verdict stands on zero, not on
+# the start), and a database that fails is kept as routed.failed.odb
 $$($(1)_MECO_BUILD)/routed.odb: $$($(1)_MECO_BUILD)/connections.txt $$($(1)_MECO_BUILD)/start.odb $$(KIT_FILES) \
     $$(FLOW)/meco.tcl $$(FLOW)/meco_check.tcl $$(FLOW)/reroute.tcl $$(FLOW)/reroute.sh $$(FLOW)/extract.tcl $$(FLOW)/eco_check.tcl
 	START=$$($(1)_MECO_BUILD)/start.odb CONNECTIONS=$$($(1)_MECO_BUILD)/connections.txt $$($(1)_MECO_ENV) \
@@ -76,7 +77,8 @@ $$($(1)_MECO_BUILD)/routed.odb: $$($(1)_MECO_BUILD)/connections.txt $$($(1)_MECO
 	ODB=routed.odb SPEF=routed.spef $$($(1)_MECO_ENV) $$(OPENROAD_RUN) $$(FLOW)/meco_check.tcl > $$($(1)_MECO_BUILD)/check.log 2>&1 || \
 	  { tail -20 $$($(1)_MECO_BUILD)/check.log; mv $$@ $$($(1)_MECO_BUILD)/routed.failed.odb; exit 1; }
 	ODB=routed.odb SPEF=routed.spef STAGE=meco $$($(1)_MECO_ENV) $$(OPENROAD_RUN) $$(FLOW)/eco_check.tcl > $$($(1)_MECO_BUILD)/eco_check.log 2>&1 && \
-	  grep -qx "verdict clean" $$($(1)_MECO_BUILD)/meco.check || \
+	  awk '$$$$1 ~ /^(slew_violations|capacitance_violations|banned)$$$$/ { n++; if ($$$$2 != 0) bad = 1 } END { exit !(n == 3 && !bad) }' \
+	    $$($(1)_MECO_BUILD)/meco.check || \
 	  { tail -20 $$($(1)_MECO_BUILD)/eco_check.log; mv $$@ $$($(1)_MECO_BUILD)/routed.failed.odb; exit 1; }
 	grep -h "^meco:\|^check:" $$($(1)_MECO_BUILD)/slack.log $$($(1)_MECO_BUILD)/check.log $$($(1)_MECO_BUILD)/eco_check.log
 

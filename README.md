@@ -259,7 +259,8 @@ floorplan's bad cases (a missing pin, a moved SRAM), the ECO scripts'
 escaped-name lookups, and the metal-only ECO stage's connection lists
 (a missing spare, instance, port or driven net, a spare used twice, and
 one sound list). The steps run side
-by side; the suite took 13 minutes on this machine. It ends with a line
+by side; the suite took 10 minutes on this machine when idle and 21
+minutes beside three flow runs (26 steps). It ends with a line
 `N passed, N failed`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs
