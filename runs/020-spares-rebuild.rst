@@ -152,8 +152,31 @@ sign-off's were not compared further.
      - the same
      - 85%, 70%
 
-The headroom report passes on both databases: 24 clusters, 1,008 spare
-pins with an access point, 0 router violations.
+``signoff run --release`` gave SIGNOFF PASS at both levels (30 checks,
+the record compared). The headroom report passes on both databases: 24
+clusters, 1,008 spare pins with an access point, 0 router violations. Of
+the project's own checks, those that read the partition alone were run
+(the others need the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``cng_port``
+     - ``cng_port_eco``
+   * - utilization
+     - passes: 54.2% at placement (cells 4,349.8 um2 with 45.1 um2 of
+       spares), 60.5% final
+     - passes: 60.7% final
+   * - scan flush
+     - passes: 4 chains of 1,924, 1,924, 1,922 and 122 flops (5,892 scan
+       flops, the 48 spare flops among them)
+     - passes, the same chains
+
+The two scan flushes first ran side by side and the one before the update
+failed, because both wrote the same simulation folder; run alone it
+passed. The spare list of the hand-off (``scripts/spare_list.tcl``) gives
+312 spare cells at both levels, with the same cells and places.
 
 The top
 -------
@@ -202,10 +225,36 @@ constraints and SDC.
 
 Neither miss was seen by the flow, since no stage read the second round's
 routed result. The closing loop (``flow/close_loop.sh``) now extracts it
-and checks setup, hold, slew, capacitance and the router's violations
-(on the start: setup -34.5 ps, hold +10.0 ps, 8 violations), and each
-round repairs what is open and gives the nets at the router's violations
-new guides. The kit update's loop runs on the same script.
+and checks setup, hold, slew, capacitance and the router's violations,
+and each round repairs what is open and gives the nets at the router's
+violations new guides from the global router. The kit update's loop runs
+on the same script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Check of the routed wires
+   * - start (second round's routing)
+     -
+     - setup -34.5 ps, hold +10.0 ps, 8 router violations
+   * - 1 (58 minutes)
+     - setup repair: 2 cells resized; both shorted nets released; 78 of
+       28,234 kept wires moved by the router
+     - setup +21.8 ps, hold +10.0 ps, 6 router violations
+   * - 2 (50 minutes)
+     - both nets released again, no repair
+     - 7 router violations
+
+The setup miss was closed in the first round, and the shorts were not:
+each time the router laid both nets over the partitions on M6 again. The
+loop was stopped after its second round. The global router plans no M7
+(its adjustment is 1.0 there) and both nets reach the 4.2 um strip east of
+the partitions, so new guides from it follow the same way. Guides of the
+nets' own along M7, as the first round gives other nets at its
+violations, and moving ``wire4781`` out of the strip are the next things
+to try; neither was run in this build.
 
 DRT-1231
 --------
@@ -243,6 +292,6 @@ Not run or open
 ---------------
 
 * The top's sign-off, its kit update, its trial and the hand-off.
-* ``make signoff`` at one commit, and the project's own checks
-  (``make signoff-checks``) at any level of this run.
+* ``make signoff`` at one commit, and the project's own checks that read
+  the top (flat timing, SLVT share, latency, four-state run, banned cells).
 * The partition's trial metal-only ECO and its sign-off (below, when run).

@@ -86,8 +86,14 @@ Closed:
   hold +6.9 ps, clock-pin slew 51.4 ps at TT with the spare flops on the
   tree, 142 cells added, 12 resized, none moved, so the spares stand as
   built.
+- `signoff run --release` at both partition levels: SIGNOFF PASS, 30
+  checks each, the record compared (run 020).
 - Routing headroom at both partition levels: 24 clusters, 1,008 of 1,008
   spare pins with an access point, 0 router violations (`make headroom`).
+- The own checks that read the partition alone, before and after the kit
+  update: utilization 54.2% at placement with the spares (45.1 um2), 60.5%
+  and 60.7% final; scan flush through 4 chains of 5,892 scan flops, the
+  48 spare flops among them (run 020).
 - The cause of the router's DRT-1231 stops (run 020, section DRT-1231).
 
 Open:
@@ -97,10 +103,15 @@ Open:
   short of two repeater nets with the supplies over partitions 1 and 3,
   which the second ECO round had routed and no stage had read. The
   closing loop (`flow/close_loop.sh`) that checks and repairs the routed
-  result is in its first run.
-- `cng_top_eco`, the metal-only ECO trial at both levels, `--release` at
-  each level, the project's own checks on the 1.1 databases, `make
-  signoff` at one commit, and the hand-off's spare lists.
+  result closed the setup miss (+21.8 ps) in its first round, but both
+  nets shorted again after new guides from the global router in two
+  rounds (6 and 7 router violations). Guides of their own along M7, or
+  moving the repair buffer `wire4781` out of the east strip, are next.
+- `cng_top_eco`, the top's metal-only ECO trial, `--release` at the
+  top's levels, the own checks that read the top, `make signoff` from a
+  clean checkout at one commit, and `make handoff` with the spare lists
+  (`scripts/spare_list.tcl` gives the partition's 312 spare cells, the
+  same before and after the kit update).
 - The DRT-1231 fix (wires cut on a worker line over their own pin are
   taken off in the ECO close) is written, not applied: it changes an
   input of every ECO stage and waits for the next rebuild.
