@@ -399,6 +399,12 @@ base layers stay as signed.
    clock tree to the kit-updated database. ``make meco-trial`` runs steps
    2 to 4 at both levels for the trial patches, each into its own folder.
 
+The partition's trial (run 020) changed two pacing compares and added
+one state bit. It took 7 spares (one flop, six gates, the farthest
+21.3 um from its point), moved 20 pins and rerouted 15 nets without a
+router violation, and left setup and hold where the kit update had put
+them.
+
 The stage has these limits:
 
 * Only the cell kinds of a cluster are available, and a cluster's cells

@@ -178,6 +178,66 @@ failed, because both wrote the same simulation folder; run alone it
 passed. The spare list of the hand-off (``scripts/spare_list.tcl``) gives
 312 spare cells at both levels, with the same cells and places.
 
+The partition's metal-only ECO trial
+-----------------------------------
+
+The trial patch (``eco/cng_port_meco.patch``) waives pacing after a
+notification held back for lack of credit, until the next one is sent:
+two compares of the pacing logic change and one state bit is added. The
+patched RTL synthesized to 30,670 cells, and the mapping found 2 changed
+points and 1 new one among 6,906, and gave them 7 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Spares
+   * - new state bit ``u_pacing.pacing_waived``
+     - ``spare_07_flop0`` (11.4 um from its readers), ``spare_07_inv1``,
+       ``spare_07_oai22``, ``spare_07_and2``
+   * - ``u_pacing.s8_match_first`` D
+     - ``spare_08_inv0``, ``spare_08_and2``
+   * - ``u_pacing.s8_other_armed`` D
+     - ``spare_19_and2``
+
+The farthest spare stands 21.3 um from its point. The mapped layout
+matched the patched netlist at all 6,907 points on 8,192 fresh values.
+The stage moved 20 pins, touched 15 nets, took 9 wires off and routed
+with 0 violations, the router moving none of 33,298 kept wires. Its check
+read setup -2.2 ps and hold +5.2 ps, as on the start, and no load of a
+touched net below zero. The first try failed that check, which then
+held the layout to zero and not to the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``cng_port_eco``
+     - trial
+   * - setup at SS
+     - +15.7 ps
+     - +15.7 ps
+   * - hold at FF
+     - +6.86 ps
+     - +6.85 ps
+   * - wire length
+     - 203,116 um
+     - 203,300 um (+183 um, +181 vias)
+   * - cells added, removed, resized, moved
+     -
+     - 0 (frozen check: base layers, outline, pins, pin order, ports,
+       placement and clock tree kept)
+
+Sign-off of the trial in its own folder (``signoff/cng_port_meco.toml``):
+every check passed, equivalence against the patched netlist, the
+patched bench and gate-level runs, timing, slew, routing, DRC, LVS and
+IR among them, and the planted wrong spare connection (a spare input put
+back on its tie net) failed equivalence as it must. The verdict was
+SIGNOFF FAIL on the record alone, since the trial had no row in
+``runs/signoff.csv``. Run again with ``--record`` (commit 4777b32, same
+database): SIGNOFF PASS, 30 checks, the planted fault failing as it must.
+The trial is not released.
+
 The top
 -------
 
@@ -221,7 +281,10 @@ between partition 1's east edge and the die edge, below the channel that
 the net comes from. Every other check that ran passed: placement, grid,
 structure, design, parasitics, electrical (slew), corners, RTL
 equivalence, power, IR drop, bench, coverage, clocks, exceptions,
-constraints and SDC.
+constraints and SDC, and lock, size, frozen (outline, pins and pin order
+against the pins-and-outline file), crossings, macros and netlist
+equivalence. Gate-level simulation, DRC and mutants had not run when it
+was stopped.
 
 Neither miss was seen by the flow, since no stage read the second round's
 routed result. The closing loop (``flow/close_loop.sh``) now extracts it
@@ -294,4 +357,3 @@ Not run or open
 * The top's sign-off, its kit update, its trial and the hand-off.
 * ``make signoff`` at one commit, and the project's own checks that read
   the top (flat timing, SLVT share, latency, four-state run, banned cells).
-* The partition's trial metal-only ECO and its sign-off (below, when run).

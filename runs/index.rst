@@ -409,3 +409,14 @@ SRAM's typical-only Liberty is an estimate.
      - 8 (router)
      - not read
      - 020-spares-rebuild
+   * - 020
+     - 4777b32
+     - ``cng_port_meco``
+     - trial metal-only ECO on ``cng_port_eco``: 7 spares, 20 pins moved, 15 nets routed again; sign-off in its own folder with ``--record``: SIGNOFF PASS (30 checks, the planted wrong spare connection failing equivalence); not released
+     - +15.7 (sign-off)
+     - 0.0
+     - +6.9 (sign-off)
+     - not run
+     - 0 (router)
+     - 4,977
+     - 020-spares-rebuild

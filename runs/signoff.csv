@@ -30,6 +30,22 @@ cng_port_eco,setup_slack_ns,0.015735
 cng_port_eco,synth_cells,29825
 cng_port_eco,timed_endpoints,25042
 cng_port_eco,wire_length_um,203116
+cng_port_meco,bench_latency_cycles,12
+cng_port_meco,bench_port_gbps,807.7
+cng_port_meco,cell_area_um2,4977.16
+cng_port_meco,core_area_um2,9673.36
+cng_port_meco,die_area_um2,10265.1
+cng_port_meco,excepted_endpoints,5694
+cng_port_meco,exceptions,7
+cng_port_meco,hold_slack_ns,0.006854
+cng_port_meco,max_delays_ns,10.9412
+cng_port_meco,meco_cells_changed,0
+cng_port_meco,period_ns,0.941176
+cng_port_meco,power_mw,22.5168
+cng_port_meco,setup_slack_ns,0.015735
+cng_port_meco,synth_cells,30670
+cng_port_meco,timed_endpoints,25044
+cng_port_meco,wire_length_um,203300
 cng_top,bench_latency_cycles,12
 cng_top,bench_port_gbps,807.7
 cng_top,cell_area_um2,4935.16

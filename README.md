@@ -86,6 +86,9 @@ Closed:
   hold +6.9 ps, clock-pin slew 51.4 ps at TT with the spare flops on the
   tree, 142 cells added, 12 resized, none moved, so the spares stand as
   built.
+- Outline and pins by value at the top: its first sign-off with spares
+  (run 020) passed the frozen check against the pins-and-outline file
+  (outline, pins, pin order), and equivalence.
 - `signoff run --release` at both partition levels: SIGNOFF PASS, 30
   checks each, the record compared (run 020).
 - Routing headroom at both partition levels: 24 clusters, 1,008 of 1,008
@@ -94,6 +97,13 @@ Closed:
   update: utilization 54.2% at placement with the spares (45.1 um2), 60.5%
   and 60.7% final; scan flush through 4 chains of 5,892 scan flops, the
   48 spare flops among them (run 020).
+- The partition's metal-only ECO trial on `cng_port_eco` (pacing waived
+  after a held notification, one more state bit in a spare flop): 7
+  spares, 15 nets routed again (+183 um of wire), 0 cells placed, moved,
+  resized or removed; SIGNOFF PASS in its own folder, 30 checks, with the
+  patched bench and gate-level runs, equivalence against the patched
+  netlist, and the planted wrong spare connection failing equivalence
+  (`signoff/cng_port_meco.toml`, run 020). Not released.
 - The cause of the router's DRT-1231 stops (run 020, section DRT-1231).
 
 Open:
@@ -107,7 +117,8 @@ Open:
   nets shorted again after new guides from the global router in two
   rounds (6 and 7 router violations). Guides of their own along M7, or
   moving the repair buffer `wire4781` out of the east strip, are next.
-- `cng_top_eco`, the top's metal-only ECO trial, `--release` at the
+- `cng_top_eco`, the top's metal-only ECO trial (`make meco-trial` runs
+  both levels), `--release` at the
   top's levels, the own checks that read the top, `make signoff` from a
   clean checkout at one commit, and `make handoff` with the spare lists
   (`scripts/spare_list.tcl` gives the partition's 312 spare cells, the
