@@ -1,6 +1,6 @@
 # Every signal net named at a violation of the detailed router's REPORT
-# loses its wire, so that it routes again on new guides. Call it between
-# the incremental global route's start and end.
+# loses its wire and routes again. Call it between the incremental global
+# route's start and end, which keeps the net's old guides (run 020).
 proc release_routing_violations {report} {
   set file [open $report]
   set released {}

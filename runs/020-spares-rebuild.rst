@@ -312,12 +312,33 @@ on the same script.
 
 The setup miss was closed in the first round, and the shorts were not:
 each time the router laid both nets over the partitions on M6 again. The
-loop was stopped after its second round. The global router plans no M7
-(its adjustment is 1.0 there) and both nets reach the 4.2 um strip east of
-the partitions, so new guides from it follow the same way. Guides of the
-nets' own along M7, as the first round gives other nets at its
-violations, and moving ``wire4781`` out of the strip are the next things
-to try; neither was run in this build.
+loop was stopped after its second round. The release takes a net's wire
+off, but the incremental global route gives no new guides to a net that
+only lost its wire, so both rounds routed the same guides into the same
+shorts. ``repeater_1577_net`` (to partition 3's face pin ``scan_in[2]``)
+kept the guides of the global route stage, which jog west on M6 over
+partition 3 at an overflowed cell; the first round's straight guides
+skip nets that reach a partition pin. ``repeater_522_net`` kept the
+straight guides of the first round, whose row runs along its load's row,
+and its load ``wire4781`` stands in the strip east of partition 1, so
+that row lies 41 um over the partition, where M2 to M6 are blocked.
+Free tracks remain on the legal paths (8 M3, 21 M5 and 14 M7 tracks in
+the strip beside the load, 19 of 31 M7 tracks over partition 3 at the
+driver's x).
+
+On a copy of the second round's database, both nets were given guides of
+their own: ``repeater_522_net`` along its driver's channel row and down
+the strip on M3, M5 and M7, and ``repeater_1577_net`` up M7 at its
+driver's x across partition 3, then along the channel above it to the
+pin, with a guide on the pin's layer. One detailed route (63 minutes at
+4 threads) ended with 0 violations in its fourth iteration, and the
+extracted check was clean: setup +21.8 ps, hold +10.0 ps, slew slack
++13.2 ps. The routes are 54.5 um (none over the partition) and 80.1 um
+(155.0 um before). The change that makes such guides in the closing
+round (straight guides from the driver's row where the load's row
+crosses a partition, and partition pins reached from the channel) was
+written and tried on the database without routing; it is not yet in the
+flow.
 
 DRT-1231
 --------

@@ -114,9 +114,11 @@ Open:
   which the second ECO round had routed and no stage had read. The
   closing loop (`flow/close_loop.sh`) that checks and repairs the routed
   result closed the setup miss (+21.8 ps) in its first round, but both
-  nets shorted again after new guides from the global router in two
-  rounds (6 and 7 router violations). Guides of their own along M7, or
-  moving the repair buffer `wire4781` out of the east strip, are next.
+  nets shorted again in two rounds (6 and 7 router violations), since a
+  net that only loses its wire keeps its old guides. Guides of their own
+  for both nets, tried on a copy, routed with 0 violations and a clean
+  check (setup +21.8 ps, hold +10.0 ps); the closing round does not make
+  them yet.
 - `cng_top_eco`, the top's metal-only ECO trial (`make meco-trial` runs
   both levels), `--release` at the
   top's levels, the own checks that read the top, `make signoff` from a
