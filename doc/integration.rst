@@ -188,7 +188,7 @@ Resets
 Each clock domain has its own active-low reset, asserted asynchronously.
 The hub synchronizes each reset with two flops and releases it to the hub
 and all eight partitions in the same cycle. Each reset must be held for its
-minimum length with its clock running:
+minimum length with the clocks that its row names running:
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +197,13 @@ minimum length with its clock running:
      - Minimum length
      - Clears
    * - ``core_rst_n``
-     - 160 ``core_clk`` cycles (151 ns, 15 ``ring_clk`` cycles)
+     - 160 ``core_clk`` cycles (151 ns, 15 ``ring_clk`` cycles) with
+       ``core_clk`` and ``ring_clk`` running
      - the pipelines, the three SRAMs of each partition (all 128 rows),
        profiles, queue maps, statistics, credits, hub FIFOs and the time of
        day
    * - ``ring_rst_n``
-     - 8 ``ring_clk`` cycles (80 ns)
+     - 8 ``ring_clk`` cycles (80 ns) with ``ring_clk`` running
      - the ring controller, the partition chain and the ring side of every
        handshake
 

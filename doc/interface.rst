@@ -22,11 +22,13 @@ Clocks and resets
      - Core clock, 941.176 ps (1.0625 GHz) in ``func``, 10 ns in ``shift``.
    * - ``ring_clk``
      - in
-     - Register ring clock, 10 ns, asynchronous to ``core_clk``.
+     - Register ring clock, 10 ns, asynchronous to ``core_clk``. It may
+       stop while ``core_rst_n`` is high.
    * - ``core_rst_n``
      - in
      - Core-domain reset, active low, asserted asynchronously. Minimum
-       length 160 ``core_clk`` cycles with ``core_clk`` running.
+       length 160 ``core_clk`` cycles with ``core_clk`` and ``ring_clk``
+       running.
    * - ``ring_rst_n``
      - in
      - Ring-domain reset, active low, asserted asynchronously. Minimum
@@ -228,7 +230,10 @@ A claimed request is answered by exactly one response packet on
 ``ring_out``, with ``address``, ``station``, ``hops`` and ``write`` copied
 from the request, ``response`` = 1, and ``data`` set to the read data for a
 done read and to the request's ``data`` otherwise. The response leaves in
-the first cycle in which no forwarded packet leaves.
+the first cycle in which no forwarded packet leaves, from cycle t + 8 for
+the hub and t + 17 for a partition for a request that is claimed in cycle t
+and reaches its station (status 0, or 1 from the station), for every
+register.
 
 .. list-table:: Outcome of a claimed request
    :header-rows: 1
@@ -237,7 +242,7 @@ the first cycle in which no forwarded packet leaves.
      - Response status
    * - ``station`` above 8
      - 1, at once
-   * - another claimed request still unanswered
+   * - another request, not answered at once, still unanswered
      - 3, at once; the earlier request is answered as usual
    * - the core domain of the station is in reset, or enters reset before
        the access is done
@@ -249,17 +254,21 @@ the first cycle in which no forwarded packet leaves.
      - 0
 
 The first row that applies gives the status. A request is unanswered until
-its response leaves on ``ring_out``.
+its response leaves on ``ring_out``. A request claimed in the cycle in which
+that response leaves is not refused. An at-once response leaves in the
+cycle after its claim or, when a waiting response leaves in that cycle, in
+the next cycle in which no forwarded packet leaves.
 
 A request that reaches its station within 4 ``ring_clk`` cycles after that
 station's core reset ends may be answered with status 2 or performed. A
 request claimed while the ring domain is in reset, or in flight when the
-ring reset is asserted, is dropped without a response. A write in flight
-when the core or ring reset is asserted may or may not take effect. The
-access to a core register takes place in one ``core_clk`` cycle between
-the claim and the response, or between the claim and the end of the reset
-for a request that is dropped, and registers written by one request are
-seen by every descriptor that reaches them after that cycle.
+ring reset is asserted, is dropped without a response. A request in flight
+when the core or ring reset is asserted may or may not take effect, a
+read's capture included. The access to a core register takes place in one
+``core_clk`` cycle between the claim and the response, or between the claim
+and the end of the reset for a request that is dropped, and registers
+written by one request are seen by every descriptor that reaches them after
+that cycle.
 
 Partition registers (stations 1 to 8)
 -------------------------------------
@@ -548,6 +557,11 @@ differences: ``core_rst`` and ``ring_rst`` are synchronous and active high,
 the descriptor ports have no ``_<p>`` suffix, ``fb_valid`` and ``fb_desc``
 carry the partition's own feedback with no ready, ``fb_credit`` returns one
 credit per cycle in which it is high, ``tod_ns[31:0]`` brings the time of
-day, ``port_index[2:0]`` is the strap tied at the top, and ``scan_in[3:0]``
-and ``scan_out[3:0]`` are its chain segments. The ring ports chain the
-partitions: the hub drives partition 0 and partition 7 returns to the hub.
+day and a descriptor is stamped with the ``tod_ns`` of the cycle in which
+it is presented, ``port_index[2:0]`` is the strap tied at the top, and
+``scan_in[3:0]`` and ``scan_out[3:0]`` are its chain segments. The ring
+ports chain the partitions: the hub drives partition 0 and partition 7
+returns to the hub.
+``cng_port`` drops a descriptor presented in the first cycle in which
+``core_rst`` is low and a ring packet presented in the first cycle in which
+``ring_rst`` is low, and takes those presented from the next cycle on.

@@ -131,7 +131,10 @@ domain, whose nodes answer for a core domain in reset.
    * - seen by the ring node: three ``ring_clk`` edges (two-flop
        synchronizer plus one period of phase), 30 ns
      - 32
-   * - total, rounded up
+   * - total, with the ring node's cycles passing while the rows are
+       cleared
+     - 130
+   * - minimum, with margin
      - 160
 
 The core reset is therefore at least 160 ``core_clk`` cycles (151 ns), which
@@ -274,8 +277,7 @@ Quantities of one descriptor:
 
 * ``stamp``: its time stamp, 32 bits (interface manual, "Time of day").
 * ``window`` = ``stamp`` >> W, and its tag c = ``window`` mod 2\ :sup:`20`.
-  W is the ``WINDOW`` register, 8 to 12, so a window lasts 256 ns to 4.1 us
-  and the tag never loses a bit of ``window``.
+  W is the ``WINDOW`` register, 8 to 12, so a window lasts 256 ns to 4.1 us.
 * ``sample`` = (``length`` x ``RECIP[queue[6:4]]``) >> 8, the line time of
   the frame in unsigned 20.8 ns (22 bits).
 * ``sojourn``: d = (``stamp`` - ``enq_time``) mod 2\ :sup:`32` read as a

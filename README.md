@@ -58,7 +58,7 @@ drop) is an estimate. Runs are listed in `runs/`.
 | Core clock, top | 1.0625 GHz, setup met at SS | +40.8 ps | +36.6 ps | 019 |
 | Hold | met at every corner | partition +0.8 ps, top +9.9 ps | partition +5.3 ps, top +10.7 ps | 019 |
 | West-to-east latency | at most 16 cycles, fixed and equal | 12 cycles on every port (bench, both levels) | 12 cycles on every port (bench and gate-level runs, both levels) | 019 |
-| Throughput per port | 800 Gb/s at 75-byte frames | 807.7 Gb/s | 807.7 Gb/s | 019 |
+| Throughput per port | 800 Gb/s at 75-byte frames | 807.5 Gb/s | 807.5 Gb/s | 019 |
 | Partition utilization | 54% | 53.7% at placement (sizing figure), 59.6% final | 59.6% final | 014 |
 | Outline | about 1.8 times as tall as wide, frozen | 239.9 x 432.0 um (1.80), partition 231.8 x 44.3 um | unchanged (frozen check) | 014, 019 |
 | Plain top channels | at most 12 um | 6.30 um in each pair channel, 3.00 um between pairs, 3.50 um beside the hub, 4.78 um at the die edges, 3.9 and 4.2 um at the sides | unchanged | 015 |
