@@ -150,8 +150,3 @@ reason = "status and read data are loaded at the access and held until the next 
 scheme = "static"
 from = ["port_index"]
 reason = "the strap is tied at the top and never changes, so the ring node compares it with the packet's station without a synchronizer (Pongola-CNG specification, Register access)"
-
-[[coverage.exclude]]
-module = "cng_ring_node"
-text = ["passing.status = held_q ? STATUS_BUSY : STATUS_IN_RESET"]
-reason = "the ring controller lets a claimed request into the partition chain only while no other is unanswered and answers a second one with status 3 itself, so no node is addressed while it holds a request"

@@ -125,8 +125,3 @@ reason = "address, write flag and write data are stable from before the request 
 scheme = "qualified"
 from = ["u_hub.ack_status[*]_reg", "u_hub.ack_data[*]_reg"]
 reason = "status and read data are loaded at the access and held until the next one, and the ring node takes them only once its synchronized acknowledge is high (Pongola-CNG specification, Register access)"
-
-[[coverage.exclude]]
-module = "cng_ring_node"
-text = ["passing.status = held_q ? STATUS_BUSY : STATUS_IN_RESET"]
-reason = "the ring controller lets a claimed request into the partition chain only while no other is unanswered and answers a second one with status 3 itself, so no node is addressed while it holds a request"
