@@ -420,3 +420,14 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router)
      - 4,977
      - 020-spares-rebuild
+   * - 021
+     - 64d5d82
+     - ``cng_port``, ``cng_top``
+     - RTL coverage only (sign-off's coverage check), before and after the ring node's exclusion was removed
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not run
+     - 021-ring-node-coverage

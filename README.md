@@ -201,6 +201,11 @@ Weak points that fail no check:
   after a core reset, which legal stimulus never makes. Mutant 14 (bit 39
   of a 48-bit counter stuck at 0) cannot be reached in simulation; the
   counter's proof fails on it, and CI plants it as a bad case.
+- Coverage leaves one branch unreached at both levels, the busy arm of
+  the ring node's in-place answer (`rtl/cng_ring_node.sv` line 107),
+  because the ring controller passes a request to a station only while no
+  other is unanswered. No exclusion hides it, so the uncovered list names
+  it (99.4% of branches at the partition, 99.6% at the top, run 021).
 - The two clock.tcl files share helper procedures; changing them would
   rebuild both levels.
 
