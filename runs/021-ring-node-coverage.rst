@@ -40,9 +40,10 @@ The uncovered list at both levels now names one point, the busy arm:
    rtl/cng_ring_node.sv:107   cng_ring_node   cond_then   passing.status = held_q ? STATUS_BUSY : STATUS_IN_RESET;
 
 It is not reached because the ring controller passes a request to a
-station only while no other is unanswered and answers a second one with
-status 3 itself. The status-2 arm (``cond_else``) was reached in three runs
-of the testbench, at both levels, by the per-run coverage files: 4 times in
+station only while no request that it passed to a station earlier is
+unanswered, so no node is addressed while it holds a request. The
+status-2 arm (``cond_else``) was reached in three runs of the testbench,
+at both levels, by the per-run coverage files: 4 times in
 ``core_reset``, 8 in ``reset_sweep`` and 10 in ``registers``. The
 ``registers`` run reads a register of every station, the hub and the eight
 partitions, while the core reset is asserted, and fails any answer other

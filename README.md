@@ -204,8 +204,10 @@ Weak points that fail no check:
 - Coverage leaves one branch unreached at both levels, the busy arm of
   the ring node's in-place answer (`rtl/cng_ring_node.sv` line 107),
   because the ring controller passes a request to a station only while no
-  other is unanswered. No exclusion hides it, so the uncovered list names
-  it (99.4% of branches at the partition, 99.6% at the top, run 021).
+  request that it passed to a station earlier is unanswered, so no node is
+  addressed while it holds a request. No exclusion hides it, so the
+  uncovered list names it (99.4% of branches at the partition, 99.6% at
+  the top, run 021).
 - The two clock.tcl files share helper procedures; changing them would
   rebuild both levels.
 
