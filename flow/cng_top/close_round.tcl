@@ -1,8 +1,7 @@
 # A round of the top's closing loop (flow/close_loop.sh) after its second
 # ECO round. It repairs only what the last check of the routed wires left
-# open, and the nets at the router's violations lose their wires. Such a
-# net keeps its old guides in the incremental global route (run 020), so
-# it can route into the same violation again. New cells may move in
+# open, and the nets at the router's violations lose their wires and take
+# guides of their own (flow/release_drc.tcl). New cells may move in
 # legalization; the cells of the start keep their places.
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib.tcl]
 source $flow_dir/late.tcl
@@ -65,6 +64,7 @@ if {[dict get $check drc_violations] > 0 && !$released} {
 }
 
 eco_close 0
+guide_released_nets
 if {![llength $steps] && !$released} {
   error "eco: $stage changed nothing, and the check before it is open"
 }

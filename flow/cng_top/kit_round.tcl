@@ -84,6 +84,7 @@ if {$round > 1} {
   set released [release_routing_violations [dict get $check drc_report]]
 }
 eco_close 1
+guide_released_nets
 
 if {$round > 1 && !$released && [cell_states] eq $::eco_cells} {
   error "eco: round $round changed no cell, and the check before it is open"
