@@ -333,8 +333,11 @@ from ``build/cng_port_eco/views/`` and runs as one loop
 repairs, routes only the nets that it changed, extracts the routed result
 and checks slew, capacitance, setup and hold at both corners, the banned
 cells (``flow/eco_check.tcl``) and the router's violations, whose nets
-lose their wires and route again in the next round, on their old guides
-(run 020 found that this does not clear a short). The loop ends on the first clean check and fails
+lose their wires and route again in the next round, each on guides of
+its own that keep M1 to M6 off the partitions (``flow/release_drc.tcl``:
+M7 at the driver's x and a row along the load's gcell row, or along the
+driver's row where the load's row crosses a partition, and a partition
+pin reached from the channel outside its edge). The loop ends on the first clean check and fails
 the stage after four rounds. The first round swaps the banned cells and
 repairs; a later round repairs only what the last check left open. The
 loop does not split tie nets or clock leaves, which would remove or move

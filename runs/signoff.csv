@@ -48,19 +48,19 @@ cng_port_meco,timed_endpoints,25044
 cng_port_meco,wire_length_um,203300
 cng_top,bench_latency_cycles,12
 cng_top,bench_port_gbps,807.7
-cng_top,cell_area_um2,4935.16
+cng_top,cell_area_um2,4962.84
 cng_top,core_area_um2,103447
 cng_top,die_area_um2,103623
 cng_top,excepted_endpoints,1160
 cng_top,exceptions,11
-cng_top,hold_slack_ns,0.009902
+cng_top,hold_slack_ns,0.010648
 cng_top,max_delays_ns,10.9412
 cng_top,period_ns,0.941176
-cng_top,power_mw,182.516
-cng_top,setup_slack_ns,0.040752
+cng_top,power_mw,183.018
+cng_top,setup_slack_ns,0.026336
 cng_top,synth_cells,18929
-cng_top,timed_endpoints,39472
-cng_top,wire_length_um,424232
+cng_top,timed_endpoints,39552
+cng_top,wire_length_um,431936
 cng_top_eco,bench_latency_cycles,12
 cng_top_eco,bench_port_gbps,807.7
 cng_top_eco,cell_area_um2,4940.14
