@@ -336,9 +336,9 @@ extracted check was clean: setup +21.8 ps, hold +10.0 ps, slew slack
 +13.2 ps. The routes are 54.5 um (none over the partition) and 80.1 um
 (155.0 um before). The change that makes such guides in the closing
 round (straight guides from the driver's row where the load's row
-crosses a partition, and partition pins reached from the channel) was
-written and tried on the database without routing; it is not yet in the
-flow.
+crosses a partition, and partition pins reached from the channel) is
+in the flow since commit ff88721 (``flow/release_drc.tcl``), and run 022
+closed the top with it in one round.
 
 DRT-1231
 --------

@@ -431,3 +431,25 @@ SRAM's typical-only Liberty is an estimate.
      - not routed
      - not run
      - 021-ring-node-coverage
+   * - 022
+     - 8b354a1, ff88721
+     - ``cng_port``, ``cng_port_eco``, ``cng_top``
+     - from an empty build folder: both partition levels signed as in run 020 (SIGNOFF PASS, 30 checks each); the top's closing loop clean after one round with guides of their own for the released nets; ``cng_top`` signed with ``--record``: SIGNOFF PASS, 30 checks; own checks before the kit update pass
+     - +26.3 (sign-off)
+     - 0.0
+     - +10.6 (sign-off)
+     - 195 (global route)
+     - 0 (router)
+     - 4,963
+     - 022-top-closing-guides
+   * - 022
+     - ff88721
+     - ``cng_top_eco``
+     - the top's kit ECO stopped in its third round: 35 loads of ``place1253`` (BUFx24, 170 loads) at up to 0.326 ns at SS against 0.32 ns, which no round repairs; not built or signed
+     - +37.0 (loop check)
+     - not read
+     - +10.0 (loop check)
+     - not run
+     - 0 (router)
+     - not read
+     - 022-top-closing-guides

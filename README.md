@@ -11,7 +11,8 @@ register ring controller and the round-robin merge of the feedback streams.
 
 ![cng_top after routing: eight partitions stacked north to south with the hub between partitions 3 and 4; top wires cross the partitions on M7](doc/images/cng_top_final.png)
 
-The top of release 1.0 (run 017) after its two ECO rounds, drawn by
+The top of release 1.1 with its 20 hub spare clusters framed (run 022,
+commit ff88721), after its two ECO rounds and one closing round, drawn by
 `scripts/picture.tcl` (`make pictures` draws both levels from their final
 databases and frames each spare cluster).
 
@@ -34,8 +35,9 @@ Release 1.1, in progress on this branch, adds spare clusters at both
 levels, takes the outline and every pin of 1.0 by value, replaces the top's
 three kit-update rounds by one loop and adds a metal-only ECO stage. Its
 state is given under Status. The partition is signed off with the spares
-before and after the kit update (run 020); the top is not yet, so the
-figures of record stay 1.0's.
+before and after the kit update (runs 020 and 022), and the top before
+the update (run 022); the top after the update is not built, so the
+targets table stays 1.0's.
 
 ## Targets (release 1.0)
 
@@ -72,9 +74,22 @@ drop) is an estimate. Runs are listed in `runs/`.
 
 ## Status
 
-### Release 1.1 (run 020, in progress)
+### Release 1.1 (runs 020 and 022, in progress)
 
 Closed:
+
+- `cng_top` with spares: SIGNOFF PASS, 30 checks, written to the record
+  (`--record`, run 022, built and signed at commit ff88721 from an empty
+  build folder): setup +26.3 ps at SS, hold +10.6 ps at FF, worst slew
+  0.3062 ns at SS (`repeater_601/A`), clock-pin slew 51.6 ps at TT, IR
+  drop 1.615% on VDD, 0 router violations, LVS clean, DRC passing on the
+  deck's 212 sampled windows of 1,056, outline, pins and pin order
+  unchanged (frozen check). Its closing loop ended clean after one round:
+  the nets at the router's violations take guides of their own that keep
+  M1 to M6 off the partitions (`flow/release_drc.tcl`), and both shorted
+  repeater nets of run 020 routed on them with 0 violations.
+- The own checks that read the top, before the kit update (run 022,
+  `make signoff-checks`; see the run's record).
 
 - `cng_port` with spares: SIGNOFF PASS, 29 checks, written to the record
   (`--record`, run 020, built at commit d93f0f0): setup +16.1 ps at SS,
@@ -108,32 +123,31 @@ Closed:
 
 Open:
 
-- `cng_top` with spares. Its first sign-off (run 020) failed on setup
-  (-30.0 ps at SS, `scan_in_2` to a merge FIFO entry) and on one LVS
-  short of two repeater nets with the supplies over partitions 1 and 3,
-  which the second ECO round had routed and no stage had read. The
-  closing loop (`flow/close_loop.sh`) that checks and repairs the routed
-  result closed the setup miss (+21.8 ps) in its first round, but both
-  nets shorted again in two rounds (6 and 7 router violations), since a
-  net that only loses its wire keeps its old guides. Guides of their own
-  for both nets, tried on a copy, routed with 0 violations and a clean
-  check (setup +21.8 ps, hold +10.0 ps); the closing round does not make
-  them yet.
-- `cng_top_eco`, the top's metal-only ECO trial (`make meco-trial` runs
+- `cng_top_eco`, the top after the kit update, is not built, so `make
+  signoff` fails at `cng_top-eco-final` (listed in `signoff/pending`,
+  run 022). In the kit ECO's loop, 35 loads of `place1253` (BUFx24, 170
+  loads in the merge's output select) read up to 0.326 ns at SS against
+  0.32 ns after rounds 1 and 2; the rounds size placement buffers only up
+  to BUFx12f and split no fanout, `repair_design` left the net, and round
+  3 changed nothing, which stops the stage. The step that splits such a
+  net's loads is not written.
+- The top's metal-only ECO trial (`make meco-trial` runs
   both levels), `--release` at the
-  top's levels, the own checks that read the top, `make signoff` from a
-  clean checkout at one commit, and `make handoff` with the spare lists
+  top's levels, the own checks after the kit update, `make signoff` as one
+  command from a clean checkout at one commit, and `make handoff` with the spare lists
   (`scripts/spare_list.tcl` gives the partition's 312 spare cells, the
   same before and after the kit update).
-- The DRT-1231 fix (wires cut on a worker line over their own pin are
-  taken off in the ECO close) is written, not applied: it changes an
-  input of every ECO stage and waits for the next rebuild.
+- The DRT-1231 fix (wires cut on a worker line over their own pin taken
+  off in the ECO close) is not in the flow: it was run on its own in run
+  020 and not committed, and it changes an input of every ECO stage.
+  `flow/reroute.sh` stands in; it routed run 022's one stop on its second
+  start.
 
 ### Release 1.0
 
 Signed off: every level, before and after the kit update (run 019,
-`make signoff`, and `--release` at each level). Nothing stands in
-`signoff/pending`.
+`make signoff`, and `--release` at each level). Nothing stood in
+`signoff/pending` at its release.
 
 - `cng_port`: SIGNOFF PASS, 29 checks, in both modes; with `--release`
   too (run 018, on the same database). Built in run 014 and rebuilt byte
@@ -177,9 +191,10 @@ Weak points that fail no check:
   (the hub's registers; found on one pin, the others not counted): `push_data[10]_reg/D` stays at 0.3072 ns, under
   the limit; `flow/slew_check.tcl` reads every pin after the last round.
 - The router's DRT-1231 stops in ECO routing come from a kept wire cut on
-  a worker boundary over one of its own pins (run 020);
-  `flow/reroute.sh` releases the named nets and routes again, and the fix
-  that removes such wires ahead of the route is not yet in the flow.
+  a worker boundary over one of its own pins (run 020; once more in the
+  top's first ECO round of run 022); `flow/reroute.sh` releases the named
+  nets and routes again, and the fix that removes such wires ahead of the
+  route is not yet in the flow.
 - The partition's draw leaves mutants 29 and 90 alive, both in
   `rtl/cng_port_regs.sv` line 119 (`fetch & stat_hit` in the statistics
   low-word read, run 020 as in release 1.0). Each changes when a hold
