@@ -48,10 +48,13 @@ if {$round == 1} {
 
 # 95% of the libraries' max_transition of 0.32 ns
 set split [split_slow_segments [expr {0.95 * 320.0}] BUFx4f_ASAP7_75t_L]
+# groups of at most 48 loads: place1253's 170 take four buffers at the
+# ladder's top
+lappend split {*}[split_wide_nets [expr {0.95 * 320.0}] BUFx12f_ASAP7_75t_L 48]
 
 # The first round repairs slew, setup and hold. A later round repairs only
 # what the check left open, so that the fewest nets route again: a slew pin
-# goes to repair_design only when no segment split reached it.
+# goes to repair_design only when no split reached it.
 if {$round == 1} {
   set steps $::eco_steps
 } else {
