@@ -63,17 +63,17 @@ cng_top,timed_endpoints,39552
 cng_top,wire_length_um,431936
 cng_top_eco,bench_latency_cycles,12
 cng_top_eco,bench_port_gbps,807.7
-cng_top_eco,cell_area_um2,4940.14
+cng_top_eco,cell_area_um2,4967.46
 cng_top_eco,core_area_um2,103447
 cng_top_eco,die_area_um2,103623
-cng_top_eco,eco_cells_changed,57
+cng_top_eco,eco_cells_changed,55
 cng_top_eco,excepted_endpoints,1160
 cng_top_eco,exceptions,11
-cng_top_eco,hold_slack_ns,0.010669
+cng_top_eco,hold_slack_ns,0.010633
 cng_top_eco,max_delays_ns,10.9412
 cng_top_eco,period_ns,0.941176
-cng_top_eco,power_mw,182.996
-cng_top_eco,setup_slack_ns,0.036592
+cng_top_eco,power_mw,183.496
+cng_top_eco,setup_slack_ns,0.062096
 cng_top_eco,synth_cells,18929
-cng_top_eco,timed_endpoints,39472
-cng_top_eco,wire_length_um,423685
+cng_top_eco,timed_endpoints,39552
+cng_top_eco,wire_length_um,431763
