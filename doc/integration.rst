@@ -346,7 +346,13 @@ repeaters exceed 0.304 ns of slew at SS, and since a repeater cannot grow
 in place, each such segment takes a new buffer halfway along it, in every
 round. After the repair each placement buffer whose load still sees more
 than 0.304 ns takes the next size of the ladder BUFx2 to BUFx12f where it
-fits. Release 1.0 took the same steps in three rounds written one after
+fits. A net behind a placement buffer whose far loads exceed 0.304 ns
+while its driver's output does not has too wide a tree for any size: where
+such a net has more than 48 loads, its loads are halved along the longer
+side of their box until each group holds at most 48, and each group takes
+a BUFx12f at its centre (``split_wide_nets``; in release 1.1, run 023,
+``place1253``'s 170 loads at the hub's east end in four groups). Release
+1.0 took the same steps in three rounds written one after
 another, the third because the second round's routing had put a
 neighbour beside one segment and raised its slew to 0.3224 ns (run 018).
 Each level has its own sign-off

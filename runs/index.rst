@@ -453,3 +453,14 @@ SRAM's typical-only Liberty is an estimate.
      - 0 (router)
      - not read
      - 022-top-closing-guides
+   * - 023
+     - 9c3c20f, decdea5
+     - ``cng_top_eco``
+     - the top's kit loop clean after two rounds with ``place1253``'s 170 loads split into four groups; signed with ``--record``: SIGNOFF PASS, 30 checks; ``cng_port_eco`` signed again on its rebuilt GDS; own checks after the kit update pass; a probe of flat slew finds one partition pin over the limit
+     - +62.1 (sign-off)
+     - 0.0
+     - +10.6 (sign-off)
+     - not run
+     - 0 (router)
+     - 4,967
+     - 023-top-kit-wide-net

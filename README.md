@@ -34,9 +34,10 @@ release 1.0's.
 Release 1.1, in progress on this branch, adds spare clusters at both
 levels, takes the outline and every pin of 1.0 by value, replaces the top's
 three kit-update rounds by one loop and adds a metal-only ECO stage. Its
-state is given under Status. The partition is signed off with the spares
-before and after the kit update (runs 020 and 022), and the top before
-the update (run 022); the top after the update is not built, so the
+state is given under Status. Every level is signed off with the spares,
+before and after the kit update (runs 020, 022 and 023), each level in a
+command of its own; `make signoff` as one command and `--release` at the
+top's levels have not been run on it, so it is not released and the
 targets table stays 1.0's.
 
 ## Targets (release 1.0)
@@ -74,10 +75,25 @@ drop) is an estimate. Runs are listed in `runs/`.
 
 ## Status
 
-### Release 1.1 (runs 020 and 022, in progress)
+### Release 1.1 (runs 020, 022 and 023, in progress)
 
 Closed:
 
+- `cng_top_eco`, the top after the kit update, with spares: SIGNOFF PASS,
+  30 checks, written to the record (`--record`, run 023, built at commit
+  9c3c20f, signed at decdea5): setup +62.1 ps at SS, hold +10.6 ps at FF,
+  worst slew 0.3031 ns at SS (`repeater_1459/A`), clock-pin slew 53.9 ps
+  at TT, IR drop 1.619% on VDD (estimate), 0 router violations, LVS
+  clean, DRC passing on the deck's 212 sampled windows, 38 cells added
+  and 17 resized, none moved or removed (frozen check). Its kit loop ended
+  clean after two rounds: a net whose far loads miss the slew target
+  behind a placement buffer that no size mends takes a buffer for each
+  group of at most 48 loads (`split_wide_nets`), which split `place1253`'s
+  170 loads into four groups.
+- The own checks after the kit update (run 023, `make signoff-checks
+  ECO=1`): flat timing (func: setup +15.7 ps at SS, hold +3.6 ps at FF),
+  SLVT share 1.0%, utilization, latency of 12 cycles, scan flush,
+  four-state run and no banned cell.
 - `cng_top` with spares: SIGNOFF PASS, 30 checks, written to the record
   (`--record`, run 022, built and signed at commit ff88721 from an empty
   build folder): setup +26.3 ps at SS, hold +10.6 ps at FF, worst slew
@@ -97,7 +113,8 @@ Closed:
   29.3 ps, 0 router violations, outline, pins and pin order unchanged
   against the pins-and-outline file (frozen check).
 - `cng_port_eco`, the partition after the kit update: SIGNOFF PASS, 29
-  checks, written to the record (run 020, commit bc28e4e): setup +15.7 ps,
+  checks, written to the record (run 020, commit bc28e4e; signed again
+  with 30 checks and the record compared in runs 022 and 023): setup +15.7 ps,
   hold +6.9 ps, clock-pin slew 51.4 ps at TT with the spare flops on the
   tree, 142 cells added, 12 resized, none moved, so the spares stand as
   built.
@@ -123,18 +140,21 @@ Closed:
 
 Open:
 
-- `cng_top_eco`, the top after the kit update, is not built, so `make
-  signoff` fails at `cng_top-eco-final` (listed in `signoff/pending`,
-  run 022). In the kit ECO's loop, 35 loads of `place1253` (BUFx24, 170
-  loads in the merge's output select) read up to 0.326 ns at SS against
-  0.32 ns after rounds 1 and 2; the rounds size placement buffers only up
-  to BUFx12f and split no fanout, `repair_design` left the net, and round
-  3 changed nothing, which stops the stage. The step that splits such a
-  net's loads is not written.
-- The top's metal-only ECO trial (`make meco-trial` runs
-  both levels), `--release` at the
-  top's levels, the own checks after the kit update, `make signoff` as one
-  command from a clean checkout at one commit, and `make handoff` with the spare lists
+- Slew inside the partitions, which no check reads: the top is timed by
+  the partition's Liberty view, whose input pins carry no slew limit, and
+  the flat timing check reports slack alone. A probe that read the flat
+  block at SS with both levels' sign-off netlists and SPEF (run 023, not
+  in the flow) found `u_port5/hold3287/A` at 0.3232 ns against 0.32 ns
+  after the kit update, behind `u_port5/fb_credit`, which the top drives
+  at 0.3232 ns; before the update (`cng_port` under `cng_top`) it found
+  `u_port0/port_buffer_2202418/A` at 0.3466 ns and the same pin of
+  `u_port1` at 0.3462 ns, behind `tod_ns[11]`. Neither sign-off sees
+  these pins. A slew limit on the partition's input pins at the top, and
+  a flat slew check, are not written.
+- Not run: the top's metal-only ECO trial (`make meco-trial` runs both
+  levels), `--release` at the top's levels, `make signoff` as one command
+  from a clean checkout at one commit (its steps ran one by one in runs
+  022 and 023), and `make handoff` with the spare lists
   (`scripts/spare_list.tcl` gives the partition's 312 spare cells, the
   same before and after the kit update).
 - The DRT-1231 fix (wires cut on a worker line over their own pin taken
