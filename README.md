@@ -200,6 +200,10 @@ Signed off: every level, before and after the kit update (run 019,
 
 Weak points that fail no check:
 
+- The kit update's files (`scripts/kit.mk`) and the kit ECO stages that
+  read them are remade by date, not by content, so a new checkout of a
+  warm build folder rebuilds the partition's kit ECO and everything after
+  it (run 023, which gave the same 142 added cells).
 - The DRC deck runs on sampled windows (212 of 1,056 at the top, 36 of
   120 at the partition); the windows it leaves out were not checked.
 - Flat timing holds the partition by +0.8 ps before the kit update; the
